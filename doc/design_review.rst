@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. Each finding below comes with
+the case that failed, and each is fixed in the specification as it now
+stands. R1 to R10 are from the first review and R11 to R15 from a second
+reading of the plan. The last column names the testbench run (``+test=...``
+of tb/acq_engine_tb.sv) or the layout run that covers the finding. The
+status of each run is in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stall was the registered TVALID alone, so the code generator held
+       during the tap fill and the pass hung; the last beats of a pass stayed
+       in edges 1 to 4 and the last block never ended; TVALID held high with
+       TREADY low was integrated.
+     - high
+     - The stall is the registered handshake. The code generator has its own
+       fill enable, the sequencer flushes with zero samples, and a
+       block-start tag carries block ends through the pipeline.
+     - ``hold_valid`` run: TVALID high through fill, flush and
+       post-processing, results bit-exact.
+   * - R2
+     - Edge 1 and edge 4 were not held by the stall, so with a one-cycle gap
+       one beat was lost and the next counted twice.
+     - high
+     - Every register from edge 1 to the SRAM write enable, the tap chain
+       and the block counters hold on the stall. Only the port register
+       loads every cycle.
+     - ``workload`` run: random gaps (single cycles, at block ends and
+       before the last beat), bit-exact, one cycle per missing beat.
+   * - R3
+     - Ungated SRAM clocks added about 82 mW and the estimated drop was 4.7%
+       against 3%.
+     - high
+     - Every SRAM clock is gated: block-sum SRAMs for their writes and own
+       readout, delay lines during post-processing. Bump pitch and feed
+       points are stated.
+     - sign-off power and ir on the routed design (not run yet).
+   * - R4
+     - A port completed a transfer in the cycle its reset arrived, because
+       the handshake register was cleared only at the next edge.
+     - medium
+     - Each handshake output is ANDed after its register with its domain's
+       synchronized reset (see R11 for the timing of that reset).
+     - ``core_reset`` and ``port_reset`` runs.
+   * - R5
+     - A start while busy copied a new configuration mid-pass; a port reset
+       during the copy let the core take a mix of old and default bits.
+     - medium
+     - The core takes a start only when idle and the port refuses and flags
+       a start while busy. The port holds the configuration until the core
+       acknowledges its copy, and the core checks the request again before
+       it acknowledges.
+     - ``start_busy`` and ``port_reset`` runs.
+   * - R6
+     - With ``scan_en`` constant in shift, about 6,000 gated flops were
+       untimed in shift and got no hold repair.
+     - medium
+     - In shift only ``test_mode`` is held; ``scan_en`` stays free and timed.
+     - sign-off timing in ``shift`` at SS and FF (not run yet).
+   * - R7
+     - The shipped SRAM model ORs a write into the old word, so a second
+       pass into the same words mismatched.
+     - medium
+     - Our own models of all three macros write plainly.
+     - ``two_pass`` run.
+   * - R8
+     - Synthesis merged the duplicated stall and leaf registers, leaving one
+       leaf with a fan-out of 128 loads a bit and an estimated 740 to 860 ps
+       path.
+     - medium
+     - Keep attributes through synthesis and dont_touch through layout.
+     - reach report on the routed design (not run yet).
+   * - R9
+     - Without code Doppler the replica slid 0.665 chip over 256 ms at
+       4 kHz.
+     - low
+     - A code-rate accumulator steps the tap chain one or three half-chips
+       on its carry.
+     - ``long`` run: 256 blocks with a non-zero code rate, bit-exact.
+   * - R10
+     - Registering all 2,048 block-sum outputs cost about 750 um2 and clock
+       load.
+     - low
+     - Each group selects its correlator first and registers 16 bits.
+     - first placed run's record, read-path slack.
+   * - R11
+     - The handshake outputs were cut by the raw asynchronous reset, so
+       they could fall just before a clock edge and reach the far
+       requester inside its setup window, and a processor 2.5 ns away
+       could still complete the transfer.
+     - medium
+     - Reset assertion is synchronized as well as release, and the same
+       synchronized reset clears the logic and gates the outputs, so they
+       change only on clock edges.
+     - ``core_reset`` and ``port_reset`` runs; crossings check in sign-off.
+   * - R12
+     - A block-start tag held in the edge 4 registers by a core reset (the
+       gates close with the stall) survived into the next pass, which then
+       wrote every block one address too high.
+     - high
+     - Tag registers have a synchronous reset and the group clock gates are
+       held open while the core is in reset.
+     - ``core_reset`` run: resets at several offsets around a block start,
+       then a bit-exact pass.
+   * - R13
+     - A start that the core never copies (start while busy, or while the
+       core is in reset) left the port withholding ``reg_ack`` from later
+       configuration writes for ever.
+     - medium
+     - The port refuses and flags a start while busy or with the core not
+       ready, without opening the hold window, and a core reset cancels a
+       pending request and closes the window.
+     - ``start_busy`` run.
+   * - R14
+     - A check of the start request one cycle after the copy could still
+       read the request as set after a port reset had cleared it, so the
+       core ran with a mixed configuration.
+     - medium
+     - The core checks the request four cycles after its copy, and every
+       crossing path is bounded to one core period.
+     - ``port_reset`` run (resets swept across the copy window); crossing
+       bounds in the constraints.
+   * - R15
+     - Five flush advances left the last block unwritten: its tag acts on the
+       fifth and the SRAM writes on the next advance.
+     - high
+     - Six flush advances.
+     - every bit-exact run (the last block enters every result).
