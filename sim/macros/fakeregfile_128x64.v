@@ -1,0 +1,27 @@
+// Behavioural model of fakeregfile_128x64: bit-masked writes, registered reads
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // A mask bit of 1 writes its data bit
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
