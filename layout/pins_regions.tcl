@@ -1,0 +1,3 @@
+# Pins, then the front-end fence
+source $::env(LAYOUT_DIR)/pins.tcl
+source $::env(LAYOUT_DIR)/regions.tcl
