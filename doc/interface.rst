@@ -124,7 +124,7 @@ low whenever no pass is integrating, during a core reset, and until a pass
 starts after one.
 
 The capture memory abuts the engine at the notch's lower edge, and its pins
-face ours in this order, from west to east: ``clk``, ``s_axis_tvalid``,
+face ours in this order, from west to east: ``clk``, ``rst_n``, ``s_axis_tvalid``,
 ``s_axis_tready``, ``s_axis_tdata[0]`` to ``s_axis_tdata[15]``.
 
 Register port

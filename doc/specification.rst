@@ -459,7 +459,9 @@ was low. It must stay under 34,000. The plan at 128 correlators:
    * - total
      - 33,176
 
-That leaves about 820 cycles of margin. The testbench measures the overhead
+That leaves about 820 cycles of margin at 128 correlators. At the chosen
+112 the FFT inputs are 28,672 and the bench measures an overhead of 29,070
+to 29,076 cycles. The testbench measures the overhead
 at the ports of each pass, from the completion of the START write to the
 first ``reg_clk`` edge with ``reg_irq`` high, in core cycles, and prints it
 as ``FIGURE pass_overhead_cycles N``. That measurement includes both crossing
@@ -552,11 +554,12 @@ Floorplan
 
 The outline is an L. Its bounding box is 1.5 wide to 1 high, and the capture
 memory's notch takes the upper right 40% of the width and 45% of the height.
-The L therefore holds 82% of the box. With about 13,500 um\ :sup:`2` of
-standard cells after repair and 22,990 um\ :sup:`2` of SRAM at 62%
-utilization, the L needs 58,900 um\ :sup:`2`, the box 71,800 um\ :sup:`2`,
-and so about 330 x 220 um, with a notch of 132 x 99 um. The figures as built
-are in doc/floorplan.rst.
+The L therefore holds 82% of the box. The plan, at 128 correlators with about
+13,500 um\ :sup:`2` of standard cells after repair and 22,990 um\ :sup:`2`
+of SRAM at 62% utilization, needed a box of about 330 x 220 um. At the chosen
+112 correlators the first placement held 33,135 um\ :sup:`2`, which gives a
+box of 315.9 x 210.6 um with a notch of 126.36 x 94.77 um. The derivation and
+the figures as built are in doc/floorplan.rst.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +569,7 @@ are in doc/floorplan.rst.
    * - bottom edge, full width
      - ten block-sum SRAMs in five back-to-back pairs, each group in the channel on its SRAM's pin side, groups 0 to 9 from right to left
    * - top edge of the left leg
-     - six block-sum SRAMs in three pairs with their groups, groups 10 to 15 from left to right
+     - the remaining block-sum SRAMs in pairs with their groups (four at 112 correlators, six at 128), groups 10 up from left to right
    * - under the notch's lower edge
      - sample input, code generator, stall registers, broadcast root, sequencer
    * - band across the left leg
@@ -578,8 +581,10 @@ The SRAM pins are all on one side (M4), so the SRAMs are placed in N and MY
 orientations only, pins facing their group's channel. The tap chain runs
 through the bottom row from right to left and then through the top row from
 left to right. The sample-stream pins sit on the notch's lower edge in the
-capture memory's pin order (doc/interface.rst), with ``clk`` beside them. The
-register port is on the left edge and the scan pins on the bottom edge.
+capture memory's pin order (doc/interface.rst), with ``clk`` and ``rst_n``
+beside them, so the core reset synchronizer that masks ``s_axis_tready`` sits
+at the port. The register port is on the left edge and the scan pins on the
+bottom edge.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
 over the cells and across the SRAMs, and an M8 and M9 mesh over the whole L.

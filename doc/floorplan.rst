@@ -1,0 +1,114 @@
+=========
+Floorplan
+=========
+
+The engine is an L: a 315.9 x 210.6 um box (1.5:1) with the capture
+memory's notch cut from its upper right corner, 126.36 um wide (40%) and
+94.77 um high (45%). The die itself is that polygon, so the floorplan step
+puts obstructions on every layer over the notch, and no cell, wire or strap
+can enter it. The core is the same L, 1.08 um inside the die and snapped to
+whole sites (0.054 um) and rows (0.27 um). The settings are in
+``layout/config.mk`` and the hooks that it names.
+
+Sizes
+=====
+
+The box follows from the placed area and the 62% utilization target. The
+first placement at 112 correlators (run 02) held 33,135 um\ :sup:`2` of
+cells, taps and SRAMs. At 62% the L core needs 53,440 um\ :sup:`2`. An L
+that leaves out 40% x 45% of its box keeps 82% of it, and the 1.08 um margin
+costs about 5.4 um times the box height, so
+
+  1.23 H\ :sup:`2` - 5.4 H = 53,440 um\ :sup:`2`, which gives H = 210.6 um and W = 1.5 H = 315.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die box
+     - 315.9 x 210.6 um
+   * - notch
+     - 126.36 x 94.77 um, from (189.54, 115.83) to the corner
+   * - core L
+     - 53,421 um\ :sup:`2`
+   * - block-sum SRAMs (fakeram_256x128)
+     - 14 x 16.72 x 84.0 um, 19,663 um\ :sup:`2`
+   * - delay-line SRAMs
+     - 8.36 x 33.6 and 8.36 x 28.0 um, 515 um\ :sup:`2`
+   * - placed utilization of the L (run 02)
+     - 62.1%
+
+Regions
+=======
+
+Ten block-sum SRAMs stand along the bottom edge in five back-to-back pairs,
+groups 0 to 9 from right to left, so group 0 sits under the notch where the
+tap chain starts. Four stand on the top edge of the left leg in two pairs,
+groups 10 to 13 from left to right. The SRAM pins are all on the left edge
+(M4), so an SRAM in N has its pins facing west and one in MY facing east,
+and each faces the channel of its own group. The channel width is what the
+row leaves after the SRAMs, shared equally. Each SRAM's row position is
+aligned so that its M4 pins lie on M4 tracks. Rows stop 2 um short of each
+SRAM for pin access.
+
+The two delay-line SRAMs stand back to back in the middle of the band
+between the rows, the 128-word line facing west and the 64-word line facing
+east, so the FFT runs west to east through the band.
+
+The sample input, code generator, sequencer and core reset synchronizer are
+fenced under the notch's lower edge at the stream pins (``front_end``
+region, sized for 55% density). The fence keeps the stall copies within
+reach of ``s_axis_tvalid`` and starts the tap chain beside group 0. The
+broadcast leaves are left out of it, so each sits between its two groups.
+Everything else is placed freely. The nets between each group and its SRAM
+weigh four times a plain net, which keeps each group on its SRAM's pin
+side.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - notch's lower edge, west to east
+     - ``clk``, ``rst_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[0]`` to ``[15]``, 1.92 um apart
+     - M5
+   * - left edge, within the band
+     - register port, ``reg_clk``, ``reg_rst_n``
+     - M4
+   * - bottom edge, between the SRAMs
+     - ``scan_in[k]`` and ``scan_out[k]`` near the k-th eighth of the width, ``scan_en`` and ``test_mode`` in the middle
+     - M5
+
+The stream pins stop 0.096 um short of the notch edge, because the router
+treats the notch as a wide obstruction and wants wide-metal spacing to it.
+
+Power grid
+==========
+
+M1 and M2 rails follow every row. M5 straps (0.12 um, 2.7 um pitch) and M6
+straps (0.288 um, 5.4 um pitch) run over the cells and across the SRAMs,
+whose M4 supply bars take vias from every M5 strap that crosses them. An M8
+and M9 mesh covers the whole L: M8 1.8 um wide every 10.8 um, dropping
+straight to M5, and M9 1.8 um wide every 25 um for each net. The block's
+supply pins are the M9 straps. Bumps 50 um apart on each rail land on every
+other M9 strap of their net, and those are the feed points for the drop
+analysis.
+
+The M5 pitch is half the platform's. A rough drop estimate on the first
+placement, with guessed M8 and M9 resistance and uniform activity, gave
+5.2% with the plan's grid and 2.0% with this one, against 3%. Sign-off
+measures it on the routed design.
+
+Scan
+====
+
+Every flop is swapped for its scan twin after the floorplan, and the eight
+chains are stitched by location after global placement, in bands across the
+die, each ending at its own ``scan_out`` pin. Lockup latches are inserted
+where a chain passes from one clock to the other. Run 02 stitched eight
+chains of 1,820 flops each.

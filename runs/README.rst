@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at SS (0.63 V,
+100 C) with 5% derates and 20 ps of setup uncertainty; placement rows use
+placement parasitics and ideal clocks. Area is the placed standard-cell and
+SRAM area. Each run has its own record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Result
+   * - `01 <01-sizing.rst>`_
+     - 6a9ba53
+     - synthesis
+     - -21 (estimate)
+     -
+     -
+     -
+     -
+     - 31,209
+     - NUM_CORRELATORS = 112 (84,880 cells)
+   * - `02 <02-placement.rst>`_
+     - 81e0d92
+     - placement, 330 x 220 um box
+     - -88.1
+     - -346.5
+     -
+     -
+     -
+     - 33,135
+     - stall copies and tap chain pulled away from the notch; L only 56.8% used
+   * - `02 <02-placement.rst>`_
+     - 81e0d92
+     - placement, 315.9 x 210.6 um box, front-end fence
+     - -17.2
+     - -83.9
+     -
+     -
+     -
+     - 33,171
+     - 62.1% of the L; remaining misses are RTL paths
