@@ -85,18 +85,24 @@ module acq_corr_group (
     .gated_clk   (read_clk)
   );
 
-  // Tap chain, taps[k] is half-chip h - 8g - k
-  logic [8:0]  taps;
+  // Tap chain, taps[k] is half-chip h - 8g - k. The ninth half-chip is
+  // needed only by the chip decode of lane 7, which loads it from taps_next.
+  logic [7:0]  taps;
+  logic [8:0]  taps_next;
   logic [10:0] chain_window;
 
   assign chain_window = {taps[7:0], chain_in[0], chain_in[1], chain_in[2]};
 
-  always_ff @(posedge chain_clk) begin
+  always_comb begin
     case (chain_step)
-      2'd1:    taps <= chain_window[10:2];
-      2'd3:    taps <= chain_window[8:0];
-      default: taps <= chain_window[9:1];
+      2'd1:    taps_next = chain_window[10:2];
+      2'd3:    taps_next = chain_window[8:0];
+      default: taps_next = chain_window[9:1];
     endcase
+  end
+
+  always_ff @(posedge chain_clk) begin
+    taps <= taps_next[7:0];
   end
 
   assign chain_out = {taps[5], taps[6], taps[7]};
@@ -161,12 +167,12 @@ module acq_corr_group (
   logic [127:0] write_word;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic early_chip;
-    logic late_chip;
     logic signed [5:0] pick_i;
     logic signed [5:0] pick_q;
     logic signed [5:0] product_i;
     logic signed [5:0] product_q;
+    logic product_negate_i;
+    logic product_negate_q;
     logic signed [15:0] acc_i;
     logic signed [15:0] acc_q;
     (* keep *) logic tag_copy_i;
@@ -174,16 +180,32 @@ module acq_corr_group (
     (* keep *) logic [3:0] shift_copy_i;
     (* keep *) logic [3:0] shift_copy_q;
 
-    // Samples 0 and 1 take the older half-chip, 2 and 3 the newer one
-    assign early_chip = taps[lane + 1];
-    assign late_chip  = taps[lane];
-    assign pick_i     = (early_chip ^ late_chip) ? diff_i : sum_i;
-    assign pick_q     = (early_chip ^ late_chip) ? diff_q : sum_q;
+    // Chip decode, loaded with the taps so that it always matches them.
+    // Samples 0 and 1 take the older half-chip, 2 and 3 the newer one, so
+    // the chips differ where the pair difference is taken, and the older
+    // chip gives the sign. The copies for I and Q keep the taps to a few loads.
+    (* keep *) logic chips_differ_i;
+    (* keep *) logic chips_differ_q;
+    (* keep *) logic negate_i;
+    (* keep *) logic negate_q;
 
-    // Edge 4: code product
+    always_ff @(posedge chain_clk) begin
+      chips_differ_i <= taps_next[lane + 1] ^ taps_next[lane];
+      chips_differ_q <= taps_next[lane + 1] ^ taps_next[lane];
+      negate_i <= taps_next[lane + 1];
+      negate_q <= taps_next[lane + 1];
+    end
+
+    assign pick_i = chips_differ_i ? diff_i : sum_i;
+    assign pick_q = chips_differ_q ? diff_q : sum_q;
+
+    // Edge 4: code product, held as the pick XOR the sign and the sign
+    // itself. The +1 of a negation is the carry into the accumulator.
     always_ff @(posedge pipe_clk) begin
-      product_i <= early_chip ? -pick_i : pick_i;
-      product_q <= early_chip ? -pick_q : pick_q;
+      product_i <= pick_i ^ {6{negate_i}};
+      product_q <= pick_q ^ {6{negate_q}};
+      product_negate_i <= negate_i;
+      product_negate_q <= negate_q;
     end
 
     always_ff @(posedge pipe_clk) begin
@@ -196,16 +218,24 @@ module acq_corr_group (
       end
     end
 
-    // Edge 5: accumulator, with the tag choosing after the adder
-    logic signed [15:0] total_i;
-    logic signed [15:0] total_q;
+    // Edge 5: accumulator. A tag loads the product instead of adding it.
+    // The sign bit goes in as the carry, through a low bit of 1 on both sides
+    // of a 17-bit sum, so that the adder sees two rows and not three.
+    logic [15:0] addend_i;
+    logic [15:0] addend_q;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [16:0] total_i;
+    logic [16:0] total_q;
+    // verilator lint_on UNUSEDSIGNAL
 
-    assign total_i = acc_i + 16'(product_i);
-    assign total_q = acc_q + 16'(product_q);
+    assign addend_i = tag_copy_i ? 16'd0 : acc_i;
+    assign addend_q = tag_copy_q ? 16'd0 : acc_q;
+    assign total_i = {addend_i, 1'b1} + {16'(product_i), product_negate_i};
+    assign total_q = {addend_q, 1'b1} + {16'(product_q), product_negate_q};
 
     always_ff @(posedge pipe_clk) begin
-      acc_i <= tag_copy_i ? 16'(product_i) : total_i;
-      acc_q <= tag_copy_q ? 16'(product_q) : total_q;
+      acc_i <= total_i[16:1];
+      acc_q <= total_q[16:1];
     end
 
     always_ff @(posedge clk) begin
