@@ -45,4 +45,6 @@ that placement does not repair (the flow repairs timing only after the
 clock tree), so it goes to the post-tree repair rather than back to the
 RTL. All edge 4 and stall paths now meet at placement.
 
+.. image:: 03-placement.png
+
 Not checked here: the clock tree, hold with a real tree, and routing.

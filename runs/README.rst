@@ -50,3 +50,13 @@ SRAM area. Each run has its own record beside this table.
      -
      - 33,171
      - 62.1% of the L; remaining misses are RTL paths
+   * - `03 <03-placement-rtl-timing.rst>`_
+     - 40f6844
+     - placement, after the RTL fixes
+     - -21.1
+     - -21.3
+     - -9.8 (ideal clocks)
+     -
+     -
+     - 33,273
+     - 2 failing endpoints, both in the rotation's read mux and phase slice

@@ -9,7 +9,7 @@ by a second-order phase model, and searches a 256-point fine-Doppler FFT
 ASAP7 at 1.47 GHz, with 16 SRAM macros on an L-shaped floorplan around the
 capture memory.
 
-![Placed layout](runs/02-placement.png)
+![Placed layout](runs/03-placement.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the floorplan in
