@@ -68,7 +68,8 @@
       "+test=core_reset +seed=5",
       "+test=port_reset +seed=6",
       "+test=start_window +seed=9",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,3 +35,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "acq_fft_twiddle"
+text = ["if (value > 20'sd32767) begin", "end else if (value < -20'sd32768) begin"]
+reason = "FFT inputs stay under 23,200 in magnitude (the rotation's output), and halving butterflies and twiddles of magnitude at most one never grow them, so the twiddle's saturation is unreachable"
+
+[[coverage.exclude]]
+module = "acq_seq"
+text = ["default: state <= IDLE;"]
+reason = "the state register holds only its six named states from reset on, and no input produces the two unused codes"

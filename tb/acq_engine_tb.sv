@@ -130,12 +130,14 @@ module acq_engine_tb;
   end
 
   // Every check here looks at the values before the edge. From the third edge
-  // of a core reset on, the synchronized reset has reached the logic.
+  // of a core reset on, the synchronized reset has reached the logic. With
+  // test_mode set the synchronizers are bypassed and rst_n masks the port at
+  // once, so the first edge counts.
   function automatic void check_stream();
     if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
       fail("s_axis_tready is unknown");
 
-    if (core_reset_edges >= 3) begin
+    if (core_reset_edges >= (test_mode ? 1 : 3)) begin
       if (s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready high at clk edge %0d of a core reset", core_reset_edges));
       if (pass_state != PASS_IDLE) note("pass ended by the core reset");
@@ -175,7 +177,7 @@ module acq_engine_tb;
   endfunction
 
   always @(s_axis_tready)
-    if (monitors_on && $realtime != clk_edge_time)
+    if (monitors_on && !test_mode && $realtime != clk_edge_time)
       fail("s_axis_tready changed between clk edges");
 
   // Stream source
@@ -191,6 +193,8 @@ module acq_engine_tb;
 
   // A beat once offered stays until it is taken. With source_eager set the
   // source keeps TVALID high with filler beats whenever nothing is queued.
+  // The beat is driven with <=, so that every simulator orders it after the
+  // logic that reacts to the same falling edge.
   always @(negedge clk) begin : stream_source
     if (offering && handshake) begin
       void'(offer_queue.pop_front());
@@ -208,8 +212,8 @@ module acq_engine_tb;
         else offering = 1'b1;
       end
     end
-    s_axis_tvalid = offering;
-    s_axis_tdata = offering ? offer_queue[0].data : filler.word();
+    s_axis_tvalid <= offering;
+    s_axis_tdata <= offering ? offer_queue[0].data : filler.word();
   end
 
   // Drops the queued beats but the one on offer, which must stay until taken
@@ -267,9 +271,9 @@ module acq_engine_tb;
     if (reg_ack !== 1'b1 && reg_rdata !== 32'b0)
       fail($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
     if (reg_ack === 1'b1) begin
-      if (port_reset_edges >= 3)
+      if (port_reset_edges >= (test_mode ? 1 : 3))
         fail($sformatf("reg_ack high at reg_clk edge %0d of a port reset", port_reset_edges));
-      if (reg_rst_n && port_release_edges <= 2)
+      if (reg_rst_n && !test_mode && port_release_edges <= 2)
         fail($sformatf("reg_ack high %0d reg_clk edges after the port reset ended", port_release_edges));
       if (!reg_req) fail("reg_ack high without a request");
       if (ack_before) fail("reg_ack high in two cycles in a row");
@@ -277,7 +281,7 @@ module acq_engine_tb;
   endfunction
 
   always @(reg_ack or reg_rdata or reg_irq)
-    if (monitors_on && $realtime != reg_clk_edge_time)
+    if (monitors_on && !test_mode && $realtime != reg_clk_edge_time)
       fail("a register-port output changed between reg_clk edges");
 
   // Register-port driver
@@ -563,12 +567,32 @@ module acq_engine_tb;
                      label, sat.correlator, expected_bin(cfg), last_result.correlator, last_result.bin));
   endfunction
 
+  // Only configuration writes wait for the START window to close, so a read
+  // of a configuration register right after START is answered as usual
+  int window_reads = 0;
+
+  task automatic read_in_start_window(string label);
+    bit [7:0] address;
+    bit [31:0] value;
+    int latency;
+    address = 8'(ADDR_BLOCKS + 4 * (window_reads % 11));
+    window_reads++;
+    port_access(1'b0, address, 32'b0, value, latency);
+    if (latency != normal_latency)
+      fail($sformatf("%s: read of %h in the START window acknowledged after %0d reg_clk edges, not %0d",
+                     label, address, latency, normal_latency));
+    if (value !== config_value(shadow, address))
+      fail($sformatf("%s: register %h reads %h in the START window, expected %h",
+                     label, address, value, config_value(shadow, address)));
+  endtask
+
   // Programs, starts and checks one pass of the given beats
   task automatic run_pass(pass_config_t cfg, bit [15:0] beats[$], gap_policy_t policy, string label);
     program_config(cfg);
     flush_source();
     queue_beats(beats, policy);
     start_pass(1'b1);
+    read_in_start_window(label);
     wait_pass_done(label);
     check_results(label);
     clear_status(STATUS_DONE);
@@ -755,11 +779,13 @@ module acq_engine_tb;
     source_eager = 1'b0;
   endtask
 
-  // Two passes into the same words, the second shorter
+  // Two passes into the same words, the second shorter, then the extremes of
+  // CODE_RATE
   task automatic test_two_passes();
     bit [15:0] beats[$];
     satellite sat = random_satellite();
     pass_config_t cfg;
+    bit [23:0] extreme_rates[2] = '{24'h7FFFFF, 24'h800000};
     sat.amplitude = 0.1;
     cfg = satellite_config(sat, 16, 2);
     sat.make_beats(rng, 16, beats);
@@ -779,6 +805,18 @@ module acq_engine_tb;
     sat.make_beats(rng, 8, beats);
     run_pass(cfg, beats, '{3, 2, 1'b1}, "second pass, 8 blocks");
     check_detection(sat, cfg, "second pass, 8 blocks");
+
+    // Every other step is a step of three at the largest rate and a step of
+    // one at the most negative. Noise alone, so only the model is compared.
+    foreach (extreme_rates[i]) begin
+      beats.delete();
+      sat = random_satellite();
+      sat.amplitude = 0.0;
+      cfg = satellite_config(sat, 8, 3);
+      cfg.code_rate = stored_value(ADDR_CODE_RATE, extreme_rates[i]);
+      sat.make_beats(rng, 8, beats);
+      run_pass(cfg, beats, '{3, 2, 1'b1}, $sformatf("CODE_RATE %h", extreme_rates[i]));
+    end
   endtask
 
   // Core reset alone, in mid-traffic around block starts and in the flush.
@@ -939,78 +977,183 @@ module acq_engine_tb;
   // before the transfer hold the request across the reset, and the START
   // then takes the reset configuration. The others leave the request up for
   // one or two port cycles.
-  task automatic test_start_window();
+  task automatic start_window_case(real delay, int index, bit must_drop);
+    string label = $sformatf("port reset %0.1f ns from START, clk %0.2f ns", delay, clock_period_ns);
     bit [15:0] beats[$];
     satellite sat;
     pass_config_t cfg;
+    pass_config_t intended;
     bit [31:0] value;
-    real delays[$] = '{-11.3, -8.1, -6.0, -2.2};
+    realtime start_edge;
+    realtime reach_time = 0.0;
+    realtime deadline;
 
-    foreach (delays[i]) begin
-      string label = $sformatf("port reset %0.1f ns from START", delays[i]);
-      realtime start_edge;
-      realtime reach_time = 0.0;
-      realtime deadline;
-      pass_config_t intended;
+    sat = random_satellite();
+    sat.amplitude = 0.12;
+    cfg = satellite_config(sat, 8, 1 + index);
+    sat.make_beats(rng, 8, beats);
+    program_config(cfg);
+    flush_source();
+    queue_beats(beats, NO_GAPS);
+    intended = shadow;
 
-      sat = random_satellite();
-      sat.amplitude = 0.12;
-      cfg = satellite_config(sat, 8, 1 + i);
-      beats.delete();
-      sat.make_beats(rng, 8, beats);
-      program_config(cfg);
-      flush_source();
-      queue_beats(beats, NO_GAPS);
-      intended = shadow;
-
-      @(posedge reg_clk);
-      start_edge = $realtime + port_period_ns * (3 + normal_latency);
-      fork
-        begin
-          #(start_edge - $realtime + delays[i]);
-          reg_rst_n = 1'b0;
-          @(posedge reg_clk);
-          @(posedge reg_clk);
-          reach_time = $realtime;
-          #(20.0);
-          reg_rst_n = 1'b1;
-        end
-      join_none
-      wait_port_cycles(3);
-      start_pass(1'b0);
-      if (reach_time > 0.0 && transfer_time > reach_time) begin
-        note($sformatf("%s: START held across the reset", label));
-        pass_config = default_config();
-      end else begin
-        pass_config = intended;
+    @(posedge reg_clk);
+    start_edge = $realtime + port_period_ns * (3 + normal_latency);
+    fork
+      begin
+        #(start_edge - $realtime + delay);
+        reg_rst_n = 1'b0;
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        reach_time = $realtime;
+        #(20.0);
+        reg_rst_n = 1'b1;
       end
-      pass_beats = blocks_per_pass(pass_config) * BEATS_PER_BLOCK;
-      while (reg_rst_n !== 1'b1 || reach_time == 0.0) @(posedge reg_clk);
-      shadow = default_config();
-      irq_enable = 1'b0;
-
-      // either the pass runs with the configuration at START, or it is not started
-      deadline = $realtime + 400.0;
-      do read_register(ADDR_STATUS, value);
-      while (pass_state == PASS_ARMED && !(value & STATUS_NOT_STARTED) && $realtime < deadline);
-      if (value & STATUS_NOT_STARTED) begin
-        note($sformatf("%s: not started", label));
-        wait_port_cycles(40);
-        if (pass_state != PASS_ARMED) fail($sformatf("%s: NOT_STARTED, and the pass ran", label));
-        expect_status(STATUS_CORE_READY | STATUS_NOT_STARTED, {label, ", not started"});
-        clear_status(STATUS_NOT_STARTED);
-        pass_state = PASS_IDLE;
-      end else if (pass_state != PASS_ARMED) begin
-        note($sformatf("%s: pass runs", label));
-        wait_pass_done(label);
-        expect_status(STATUS_DONE | STATUS_CORE_READY, {label, ", at the end of the pass"});
-        check_results(label);
-        clear_status(STATUS_DONE);
-      end else begin
-        fail($sformatf("%s: neither a pass nor NOT_STARTED (STATUS %h)", label, value));
-        pass_state = PASS_IDLE;
-      end
+    join_none
+    wait_port_cycles(3);
+    start_pass(1'b0);
+    if (reach_time > 0.0 && transfer_time > reach_time) begin
+      note($sformatf("%s: START held across the reset", label));
+      pass_config = default_config();
+    end else begin
+      pass_config = intended;
     end
+    pass_beats = blocks_per_pass(pass_config) * BEATS_PER_BLOCK;
+    while (reg_rst_n !== 1'b1 || reach_time == 0.0) @(posedge reg_clk);
+    shadow = default_config();
+    irq_enable = 1'b0;
+
+    if (must_drop && transfer_time != reach_time)
+      fail($sformatf("%s: START went at %0.3f ns, the reset's second edge at %0.3f ns", label,
+                     transfer_time, reach_time));
+
+    // either the pass runs with the configuration at START, or it is not started
+    deadline = $realtime + 400.0;
+    do read_register(ADDR_STATUS, value);
+    while (pass_state == PASS_ARMED && !(value & STATUS_NOT_STARTED) && $realtime < deadline);
+    if (value & STATUS_NOT_STARTED) begin
+      note($sformatf("%s: not started", label));
+      wait_port_cycles(40);
+      if (pass_state != PASS_ARMED) fail($sformatf("%s: NOT_STARTED, and the pass ran", label));
+      expect_status(STATUS_CORE_READY | STATUS_NOT_STARTED, {label, ", not started"});
+      clear_status(STATUS_NOT_STARTED);
+      pass_state = PASS_IDLE;
+    end else if (pass_state != PASS_ARMED) begin
+      note($sformatf("%s: pass runs", label));
+      if (must_drop) fail($sformatf("%s: the request fell within a core cycle of the copy, and the pass ran", label));
+      wait_pass_done(label);
+      expect_status(STATUS_DONE | STATUS_CORE_READY, {label, ", at the end of the pass"});
+      check_results(label);
+      clear_status(STATUS_DONE);
+    end else begin
+      fail($sformatf("%s: neither a pass nor NOT_STARTED (STATUS %h)", label, value));
+      pass_state = PASS_IDLE;
+    end
+  endtask
+
+  // At a core period of 4.08 ns, whose edges never meet those of reg_clk,
+  // the core copies the configuration 8 to 12 ns after START. A port reset
+  // whose second edge is the transfer's own has acted by the fourth, 10 ns
+  // after START, which is within one core cycle of the copy, so the core's
+  // check must see the request gone.
+  task automatic test_start_window();
+    real delays[$] = '{-11.3, -8.1, -6.0, -2.2};
+    real nominal_ns = clock_period_ns;
+
+    foreach (delays[i]) start_window_case(delays[i], i, 1'b0);
+
+    clock_period_ns = 4.08;
+    wait_port_cycles(2);
+    start_window_case(-6.0, delays.size(), port_period_ns == 5.0);
+    clock_period_ns = nominal_ns;
+    wait_port_cycles(2);
+  endtask
+
+  // With test_mode set the reset synchronizers are bypassed: the reset pins
+  // mask the ports at once, and with both pins high the engine works as usual
+  task automatic test_test_mode();
+    bit [15:0] beats[$];
+    satellite sat = random_satellite();
+    pass_config_t cfg;
+    bit [31:0] value;
+    int latency;
+
+    @(negedge reg_clk);
+    test_mode = 1'b1;
+    wait_port_cycles(2);
+
+    // register port with both resets released
+    port_access(1'b0, ADDR_INFO, 32'b0, value, latency);
+    if (value != num_correlators || latency != normal_latency)
+      fail($sformatf("test mode: INFO reads %h after %0d reg_clk edges", value, latency));
+    write_register(ADDR_SHIFT, 32'd5);
+    write_register(ADDR_CONTROL, CONTROL_IRQ_ENABLE);
+    expect_register(ADDR_SHIFT, 32'd5, "test mode");
+    expect_status(STATUS_CORE_READY, "test mode");
+
+    // A port reset in the cycle in which reg_ack is high takes reg_ack and
+    // reg_rdata down before the next edge. The read is then held across the
+    // reset and returns the reset value.
+    fork
+      port_access(1'b0, ADDR_SHIFT, 32'b0, value, latency);
+      begin
+        wait (reg_ack === 1'b1);
+        #(1.1);
+        reg_rst_n = 1'b0;
+        #(0.1);
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'b0)
+          fail($sformatf("test mode: reg_ack %b and reg_rdata %h 0.1 ns after reg_rst_n fell", reg_ack, reg_rdata));
+        wait_port_cycles(4);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    shadow = default_config();
+    irq_enable = 1'b0;
+    if (value !== 32'b0) fail($sformatf("test mode: SHIFT read across the port reset gave %h", value));
+    expect_register(ADDR_CONTROL, 32'b0, "test mode, after the port reset");
+
+    // a request raised in the port reset waits for the release
+    #(1.3);
+    reg_rst_n = 1'b0;
+    fork
+      port_access(1'b0, ADDR_INFO, 32'b0, value, latency);
+      begin
+        wait_port_cycles(6);
+        #(0.7);
+        reg_rst_n = 1'b1;
+      end
+    join
+    if (value != num_correlators) fail($sformatf("test mode: INFO read in the port reset gave %h", value));
+    if (latency < 7) fail($sformatf("test mode: read in the port reset taken after %0d reg_clk edges", latency));
+
+    // a core reset in mid-pass drops s_axis_tready at once
+    sat.amplitude = 0.12;
+    cfg = satellite_config(sat, 8, 3);
+    sat.make_beats(rng, 8, beats);
+    program_config(cfg);
+    flush_source();
+    queue_beats(beats, NO_GAPS);
+    start_pass(1'b0);
+    wait_beats(300, 100000);
+    #(clock_period_ns * 0.2);
+    rst_n = 1'b0;
+    #(0.05);
+    if (s_axis_tready !== 1'b0) fail("test mode: s_axis_tready high 50 ps after rst_n fell");
+    core_reset_pulse(1'b1, "test mode, core reset in mid-pass");
+    clear_status(STATUS_ABORTED);
+
+    // then a whole pass, which starts with the beat left on offer
+    run_pass(cfg, beats, '{5, 3, 1'b1}, "test mode");
+
+    // back to functional settings through both resets
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_both(45.0);
+    shadow = default_config();
+    irq_enable = 1'b0;
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 500, "CORE_READY after test mode");
+    expect_status(STATUS_CORE_READY, "after test mode");
   endtask
 
   // Register map, START and configuration rules, interrupt
@@ -1197,10 +1340,11 @@ module acq_engine_tb;
       "workload":     watchdog_cycles = 220000;
       "long":         watchdog_cycles = 520000;
       "held_valid":   watchdog_cycles = 90000;
-      "two_passes":   watchdog_cycles = 180000;
+      "two_passes":   watchdog_cycles = 260000;
       "core_reset":   watchdog_cycles = 600000;
       "port_reset":   watchdog_cycles = 90000;
-      "start_window": watchdog_cycles = 300000;
+      "start_window": watchdog_cycles = 420000;
+      "test_mode":    watchdog_cycles = 120000;
       default:        watchdog_cycles = 180000;
     endcase
     watchdog_ns = watchdog_cycles * clock_period_ns;
@@ -1214,6 +1358,7 @@ module acq_engine_tb;
       "port_reset":   test_port_reset();
       "start_window": test_start_window();
       "registers":    test_registers();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
