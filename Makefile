@@ -9,6 +9,7 @@ all: place check-floorplan early picture
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
@@ -33,4 +34,4 @@ picture: $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: clean
 clean:
-	rm -rf build/acq_engine build/sim build/signoff
+	rm -rf build/acq_engine build/sim build/signoff build/checks
