@@ -70,3 +70,41 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY         ?= 0.65
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scan_stitch.tcl
+
+# Corners
+# Placement times at SS alone. From the clock tree on, each stage loads SS and
+# FF together, so that repair sees setup at SS and hold at both. The test on
+# the make goal keeps the earlier stages on one corner.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Clock tree
+# An LVT tree of BUFx12f, with a BUFx16f at the root, bounded to the 30 ps
+# that the port registers may lie from the mean arrival. LVT keeps the
+# insertion delay, and with it the derated part of each clock path, short.
+# The tree builder hangs the SRAM clock pins on the register tree behind
+# their gates by itself (within 10 ps of the mean arrival), so they stay
+# connected. Timing repair waits for post_cts.tcl, which reads the
+# constraints again against the built tree.
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_setup.tcl
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LAYOUT_DIR)/post_cts.tcl
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/acq_engine.func.sdc
+
+# Hold is signed off with 8 ps of uncertainty on extracted wires. The extra
+# 10 ps covers what extraction adds over the estimates.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(LAYOUT_DIR)/route_detail.tcl
+
+# Finishing
+# The fakeregfiles have no layout.
+export GDS_ALLOW_EMPTY       = fake.*
+export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/finish_setup.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/finish_timing.tcl

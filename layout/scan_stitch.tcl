@@ -163,13 +163,24 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   # The port paths are timed at a quarter of the clock period, so the chain
   # starts at the flop nearest scan_in[k] and ends at the one nearest
   # scan_out[k]. A chain must not end on the first stage of a synchronizer.
+  # It ends on a flop with a synchronous reset where the band has one, so
+  # that scan_out is known after reset in functional use.
   set segment [lindex $segments 0]
   set first [nearest_flop $flops $segment {} [pin_centre "scan_in\[$chain\]"]]
   set segments [lreplace $segments 0 0 [concat [list $first] [lsearch -all -inline -not -exact $segment $first]]]
   set segment [lindex $segments end]
   set skip $first_stages
   dict set skip $first 1
-  set last [nearest_flop $flops $segment $skip [pin_centre "scan_out\[$chain\]"]]
+  set reset_skip $skip
+  foreach inst $segment {
+    if { ![regexp {\$_SDFFC?E?_} [$inst getName]] } {
+      dict set reset_skip $inst 1
+    }
+  }
+  set last [nearest_flop $flops $segment $reset_skip [pin_centre "scan_out\[$chain\]"]]
+  if { $last == {} } {
+    set last [nearest_flop $flops $segment $skip [pin_centre "scan_out\[$chain\]"]]
+  }
   set segments [lreplace $segments end end [concat [lsearch -all -inline -not -exact $segment $last] [list $last]]]
   set order [concat {*}$segments]
 
@@ -192,7 +203,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_clock_net
-      set previous [odb::dbNet_create $block $name]
+      set previous [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $previous
       incr latches
     }

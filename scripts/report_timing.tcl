@@ -20,7 +20,7 @@ foreach { label from to } {
   stall      {*stall_copy*}        {*}
   broadcast  {*leaf_*}             {*}
   tap_chain  {*.taps*}             {*}
-  write_data {*write_data*}        {*}
+  write_data {*write_word*}        {*}
   read_path  {*u_sram*u_macro*}    {*}
 } {
   set pins [get_pins -quiet -hierarchical "$from/CLK"]

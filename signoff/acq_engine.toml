@@ -1,5 +1,5 @@
 # Acquisition engine, implementation side of sign-off
-include = "signoff/acq_engine.limits.toml"
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 
