@@ -26,8 +26,8 @@ layout-input: $(SYNTH_NETLIST)
 	@cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	@cmp -s constraints/acq_engine.func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp constraints/acq_engine.func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route finish
-floorplan place cts route finish: layout-input
+.PHONY: floorplan place cts grt route finish
+floorplan place cts grt route finish: layout-input
 	$(FLOW) $@
 
 # DEF of a stage, for the sign-off command and pictures
@@ -53,3 +53,24 @@ timing-%: $(LAYOUT_RESULTS)/%.odb
 	@mkdir -p build/reports
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl STAGE=$* REPORT_FILE=$(CURDIR)/build/reports/$*.timing.txt > build/reports/$*.timing.log 2>&1 || { tail build/reports/$*.timing.log; exit 1; }
 	@head -3 build/reports/$*.timing.txt
+
+# Clock latency and skew of a stage, at SS and at FF in sessions of their own:
+# make clock-4_cts
+clock-%: $(LAYOUT_RESULTS)/%.odb
+	@mkdir -p $(LAYOUT_WORK)/reports
+	@for corner in slow fast; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock.tcl STAGE=$* CLOCK_CORNER=$$corner \
+	    REPORT_FILE=$(CURDIR)/$(LAYOUT_WORK)/reports/$*.clock.$$corner.txt \
+	    > $(LAYOUT_WORK)/reports/$*.clock.$$corner.log 2>&1 \
+	    || { tail $(LAYOUT_WORK)/reports/$*.clock.$$corner.log; exit 1; }; \
+	  sed -n '1,/^$$/p;/^clk:/,/^$$/p;/^reg_clk:/,/^$$/p' $(LAYOUT_WORK)/reports/$*.clock.$$corner.txt; \
+	done
+
+# Final layout at the paths that the sign-off configuration names
+LAYOUT_FINAL ?= build/acq_engine/final
+.PHONY: final
+final: finish
+	@mkdir -p $(LAYOUT_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/acq_engine.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/acq_engine.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/acq_engine.v
