@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
 .PHONY: all
-all: place check-floorplan early picture
+all: final check-floorplan check-flow picture
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -18,6 +18,18 @@ SIGNOFF_CONFIG := signoff/acq_engine.toml
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
+# Whole sign-off from a clean checkout: the layout to GDS, our own checks on
+# the routed design, then every check of the sign-off command
+.PHONY: signoff
+signoff: final
+	$(MAKE) check-flow checks CHECK_STAGE=6_final
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/acq_engine
+
+# Sign-off of the routed layout's placement, SRAMs, supplies and wiring
+.PHONY: layout-checks
+layout-checks: $(LAYOUT_FINAL)/acq_engine.def
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j 4 --out build/signoff/layout
+
 # Function checks of the sign-off command
 .PHONY: function
 function:
@@ -27,11 +39,29 @@ function:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out build/signoff/mutants
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the routed design
 .PHONY: picture
-picture: $(LAYOUT_RESULTS)/3_place.def
-	python3 scripts/layout_picture.py $< build/acq_engine/place.png
+picture: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_FINAL)/acq_engine.def
+	python3 scripts/layout_picture.py $(LAYOUT_RESULTS)/3_place.def build/acq_engine/place.png
+	python3 scripts/layout_picture.py $(LAYOUT_FINAL)/acq_engine.def build/acq_engine/final.png
 
 .PHONY: clean
 clean:
 	rm -rf build/acq_engine build/sim build/signoff build/checks
+
+# Router DRC, overflow and slack in the flow's final reports
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/acq_engine/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/acq_engine/base
+.PHONY: check-flow check-flow-fault
+check-flow: $(LAYOUT_RESULTS)/6_final.odb
+	python3 scripts/check_flow_report.py $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+
+# The same check on reports with one DRC marker, a failing setup path and
+# one track of overflow
+check-flow-fault: $(LAYOUT_RESULTS)/6_final.odb
+	rm -rf build/checks/flow-fault && mkdir -p build/checks/flow-fault
+	cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(LAYOUT_REPORTS)/6_corners.rpt $(LAYOUT_LOGS)/5_1_grt.log build/checks/flow-fault/
+	printf '  violation type: Short\n    srcs: net_a net_b\n' >> build/checks/flow-fault/5_route_drc.rpt
+	sed -i '0,/(MET)/s/ \([0-9.]*\) (MET)/ -\1 (VIOLATED)/' build/checks/flow-fault/6_corners.rpt
+	printf 'Final congestion report:\nTotal 100 90 90.00%%  1 / 0 / 1\n' >> build/checks/flow-fault/5_1_grt.log
+	! python3 scripts/check_flow_report.py build/checks/flow-fault build/checks/flow-fault
