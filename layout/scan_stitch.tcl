@@ -133,7 +133,8 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # Flops of each clock together, so the chain changes clock at most once per
-  # clock; the clock with more flops in the slice goes first
+  # clock. The clock with fewer flops in the slice goes first, so that every
+  # chain ends on a core-clock flop, whose scan_out is timed against clk.
   set clocks {}
   foreach inst $slice {
     dict lappend clocks [lindex [dict get $flops $inst] 2] $inst
@@ -142,7 +143,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   dict for { clock members } $clocks {
     lappend sizes [list $clock [llength $members]]
   }
-  set clock_order [lmap entry [lsort -integer -decreasing -index 1 $sizes] { lindex $entry 0 }]
+  set clock_order [lmap entry [lsort -integer -increasing -index 1 $sizes] { lindex $entry 0 }]
   set segments {}
   foreach clock $clock_order {
     set members [dict get $clocks $clock]
@@ -267,6 +268,17 @@ proc remove_unloaded { net } {
 }
 foreach net [lsort -unique $tied_nets] {
   remove_unloaded $net
+}
+
+# A tie that still has other loads keeps its net, which synthesis named
+# after the scan output. The net is renamed, or the written netlist would
+# drive the port from the tie and from the chain at once.
+set ties 0
+foreach net [$block getNets] {
+  if { [regexp {^scan_out\[[0-9]+\]$} [$net getName]] && [llength [$net getBTerms]] == 0 } {
+    $net rename "scan_tie_$ties"
+    incr ties
+  }
 }
 
 # The latches and port buffers are new since the grid was built
