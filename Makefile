@@ -23,6 +23,7 @@ early: $(LAYOUT_RESULTS)/3_place.def
 .PHONY: signoff
 signoff: final
 	$(MAKE) check-flow checks CHECK_STAGE=6_final
+	$(MAKE) reset-x-netlist RESET_NETLIST=build/checks/netlist/layout_6_final.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/acq_engine
 
 # Sign-off of the routed layout's placement, SRAMs, supplies and wiring

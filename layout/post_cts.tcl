@@ -61,6 +61,19 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "post_cts: $port_buffers port buffers"
 
+# Repair may hand a port's loads back to the port net when it removes or
+# moves buffers, which leaves the port meeting logic again. The port nets
+# are therefore kept as they are from here on.
+set kept_ports 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if { $net != "NULL" && [$port getSigType] == "SIGNAL" } {
+    $net setDoNotTouch 1
+    incr kept_ports
+  }
+}
+puts "post_cts: $kept_ports port nets kept"
+
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
