@@ -19,12 +19,16 @@ EQUIV_LIBERTY := $(foreach flavour,RVT LVT SLVT,\
     $(NLDM_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
     $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(NLDM_DIR)/$(macro).lib)
 
-# Job file, reference and netlist
+# Job file, reference, synthesis stages and netlist
+# The stages that synthesis writes beside its netlist lead the checker from
+# the reference to the netlist; without them the chip-decode and phase
+# registers of the correlators and rotation found no partner.
 # The reference loses scan_out, which the RTL ties low and the layout drives
 # from the chains. The netlist copy loses it too, and scan_en is held low.
 .PHONY: equiv-inputs
-equiv-inputs: $(CHECK_ODB) $(CHECK_RTL) tools/eqcheck_job.yaml.in
+equiv-inputs: $(CHECK_ODB) $(CHECK_RTL) tools/eqcheck_job.yaml.in $(SYNTH_DIR)/stages/hints.lec
 	@mkdir -p $(EQUIV_DIR)/in/rtl
+	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/st
 	sed -e "s|@LIBERTY@|$(shell echo $(EQUIV_LIBERTY) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
 	    tools/eqcheck_job.yaml.in > $(EQUIV_DIR)/job.yaml
@@ -38,7 +42,7 @@ equiv-inputs: $(CHECK_ODB) $(CHECK_RTL) tools/eqcheck_job.yaml.in
 	    -o in/ref.v --findings in/ref.findings $(addprefix in/rtl/,$(notdir $(CHECK_RTL))) > in/ref.log 2>&1 \
 	    || { tail in/ref.log; exit 1; }
 	echo 'read_db $(CURDIR)/$(CHECK_ODB)' \
-	    '; foreach bterm [[ord::get_db_block] getBTerms] { if { [string match scan_out* [$$bterm getName]] } { odb::dbBTerm_destroy $$bterm } }' \
+	    '; foreach bterm [[ord::get_db_block] getBTerms] { if { [string match scan_out* [$$bterm getName]] } { [$$bterm getNet] setDoNotTouch 0; odb::dbBTerm_destroy $$bterm } }' \
 	    '; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(EQUIV_DIR)/in/net.v' > $(EQUIV_DIR)/write_netlist.tcl
 	$(FLOW) run RUN_LOG_NAME_STEM=checks RUN_SCRIPT=$(EQUIV_DIR)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
 	    || { tail $(EQUIV_DIR)/write_netlist.log; exit 1; }

@@ -21,6 +21,8 @@ $(SYNTH_DIR)/parameters.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "NUM_CORRELATORS=$(NUM_CORRELATORS)" | cmp -s - $@ || echo "NUM_CORRELATORS=$(NUM_CORRELATORS)" > $@
 
+$(SYNTH_DIR)/stages/hints.lec: $(SYNTH_NETLIST)
+
 $(SYNTH_NETLIST): tools/synth.tcl constraints/acq_engine.func.sdc $(SYNTH_RTL) $(SYNTH_DIR)/parameters.txt
 	gatesyn tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
 	    num_correlators=$(NUM_CORRELATORS) include="$(SYNTH_INCLUDE)" files="$(SYNTH_RTL)" \

@@ -73,7 +73,7 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff constraints/acq_engine.func.sdc
 set_clock_latency 1 [all_clocks]
 
-synthesize -effort medium
+synthesize -effort medium -stages $option(out)/stages
 
 report_results > $option(out)/results.txt
 report_estimate > $option(out)/estimate.txt
