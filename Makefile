@@ -31,10 +31,10 @@ signoff: final
 layout-checks: $(LAYOUT_FINAL)/acq_engine.def
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j 4 --out build/signoff/layout
 
-# Function checks of the sign-off command
+# Function checks of the sign-off command, coverage included since RTL freeze
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function
 
 .PHONY: mutants
 mutants:
