@@ -46,7 +46,7 @@ status of each run is in the README and in runs/.
      - Every SRAM clock is gated: block-sum SRAMs for their writes and own
        readout, delay lines during post-processing. Bump pitch and feed
        points are stated.
-     - sign-off power and ir on the routed design (not run yet).
+     - sign-off power and ir on the routed design (run 05).
    * - R4
      - A port completed a transfer in the cycle its reset arrived, because
        the handshake register was cleared only at the next edge.
@@ -68,7 +68,8 @@ status of each run is in the README and in runs/.
        untimed in shift and got no hold repair.
      - medium
      - In shift only ``test_mode`` is held; ``scan_en`` stays free and timed.
-     - sign-off timing in ``shift`` at SS and FF (not run yet).
+     - sign-off timing in ``shift`` at SS, TT and FF, and the scan shift
+       simulation through all eight chains (run 05).
    * - R7
      - The shipped SRAM model ORs a write into the old word, so a second
        pass into the same words mismatched.
@@ -81,7 +82,8 @@ status of each run is in the README and in runs/.
        path.
      - medium
      - Keep attributes through synthesis and dont_touch through layout.
-     - reach report on the routed design (not run yet).
+     - reach report on the routed design: 9 stall copies and 7 leaves
+       survive, all 112 correlators reached at edge 5 (run 05).
    * - R9
      - Without code Doppler the replica slid 0.665 chip over 256 ms at
        4 kHz.
@@ -94,7 +96,7 @@ status of each run is in the README and in runs/.
        load.
      - low
      - Each group selects its correlator first and registers 16 bits.
-     - first placed run's record, read-path slack.
+     - read-path slack of +179 ps after placement (run 02).
    * - R11
      - The handshake outputs were cut by the raw asynchronous reset, so
        they could fall just before a clock edge and reach the far

@@ -93,16 +93,23 @@ Power grid
 M1 and M2 rails follow every row. M5 straps (0.12 um, 2.7 um pitch) and M6
 straps (0.288 um, 5.4 um pitch) run over the cells and across the SRAMs,
 whose M4 supply bars take vias from every M5 strap that crosses them. An M8
-and M9 mesh covers the whole L: M8 1.8 um wide every 10.8 um, dropping
-straight to M5, and M9 1.8 um wide every 25 um for each net. The block's
-supply pins are the M9 straps. Bumps 50 um apart on each rail land on every
-other M9 strap of their net, and those are the feed points for the drop
-analysis.
+and M9 mesh covers the whole L: M8 1.8 um wide every 10.8 um and M9 1.8 um
+wide every 25 um for each net. M8 runs parallel to M6, so M7 straps
+(0.544 um, the widest M7 allows, every 10.8 um for each net) cross both and
+join them, with the M6 to M7 cuts spread to 78 nm. The plan had M8 drop
+straight onto M5, but every such stack left an M6 pad as tall as the M8
+strap and V6 cuts too close together, which the deck rejects (run 05). The
+M7 straps take about 10% of M7's tracks, which signals use little.
+
+The block's supply pins are the M9 straps. Bumps 50 um apart on each rail
+land on every other M9 strap of their net, and those are the feed points
+for the drop analysis (``signoff/acq_engine.bumps.toml``, written from the
+final DEF by ``scripts/gen_bumps.py``).
 
 The M5 pitch is half the platform's. A rough drop estimate on the first
 placement, with guessed M8 and M9 resistance and uniform activity, gave
 5.2% with the plan's grid and 2.0% with this one, against 3%. Sign-off
-measures it on the routed design.
+measured 2.17% on VDD and 1.79% on VSS on the routed design of run 05.
 
 Scan
 ====
@@ -111,4 +118,7 @@ Every flop is swapped for its scan twin after the floorplan, and the eight
 chains are stitched by location after global placement, in bands across the
 die, each ending at its own ``scan_out`` pin. Lockup latches are inserted
 where a chain passes from one clock to the other. Run 02 stitched eight
-chains of 1,820 flops each.
+chains of 1,820 flops each, and the frozen RTL gives eight of 1,911. Each
+chain takes its reg_clk flops first and ends on a core-clock flop with a
+synchronous reset, so its ``scan_out`` is timed against ``clk`` and is
+known after reset.

@@ -587,7 +587,8 @@ at the port. The register port is on the left edge and the scan pins on the
 bottom edge.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
-over the cells and across the SRAMs, and an M8 and M9 mesh over the whole L.
+over the cells and across the SRAMs, and an M8 and M9 mesh over the whole L,
+joined to M6 through M7 straps (doc/floorplan.rst gives the reason).
 The drop is analysed with the chip's bumps on M9 as feed points, taken as
 50 um apart on each rail. The drop must stay within 3% per rail with
 1.5 mW per block-sum SRAM and 1.0 mW per delay-line SRAM, which sign-off adds
