@@ -74,3 +74,115 @@ final: finish
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_FINAL)/acq_engine.def
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/acq_engine.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/acq_engine.v
+
+# Hand-off views of the routed design
+VIEWS := build/acq_engine/views
+VIEWS_WORK := $(VIEWS)/work
+VIEW_LIBERTY := $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine_ff.lib
+VIEW_FILES := $(addprefix $(VIEWS)/acq_engine.,gds lef v spef func.sdc shift.sdc) $(VIEW_LIBERTY)
+
+# The two sessions run one after the other, at PNR_THREADS each.
+.PHONY: views
+.NOTPARALLEL: views
+views: $(VIEW_FILES)
+	$(file >$(VIEWS_WORK)/liberty_ports.tcl,$(value LIBERTY_PORT_CHECK))
+	$(file >$(VIEWS_WORK)/lef_ports.tcl,$(value LEF_PORT_CHECK))
+	@for liberty in $(VIEW_LIBERTY); do \
+	  log=$(VIEWS_WORK)/$$(basename $$liberty .lib).check.log; \
+	  VIEW_LIBERTY=$$liberty VIEW_PORTS=$(VIEWS_WORK)/acq_engine.ports \
+	    sta -no_splash -exit $(VIEWS_WORK)/liberty_ports.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
+	  tail -1 $$log; \
+	done
+	@VIEW_LEF=$(VIEWS)/acq_engine.lef VIEW_PORTS=$(VIEWS_WORK)/acq_engine.ports \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  openroad -no_splash -no_init -exit $(VIEWS_WORK)/lef_ports.tcl > $(VIEWS_WORK)/lef.check.log 2>&1 \
+	  || { tail $(VIEWS_WORK)/lef.check.log; exit 1; }
+	@tail -1 $(VIEWS_WORK)/lef.check.log
+
+$(addprefix $(VIEWS)/acq_engine.,gds v spef): $(VIEWS)/acq_engine.%: $(LAYOUT_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(VIEWS)/acq_engine.,func.sdc shift.sdc): $(VIEWS)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# write_timing_model counts an input's driving cell into each of its arcs,
+# the clock port's into every arc, so the models are written without them.
+$(VIEWS_WORK)/acq_engine.func.sdc: constraints/acq_engine.func.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# One session a corner: with both corners loaded, the fast model takes the
+# slow clock-to-output. The slow session also writes the abstract and the
+# port list that the checks compare against.
+VIEW_SESSION = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_CORNER=$(VIEW_CORNER) \
+    VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SDC=$(CURDIR)/$(VIEWS_WORK)/acq_engine.func.sdc \
+    VIEW_PORTS=$(CURDIR)/$(VIEWS_WORK)/acq_engine.ports \
+    LOG_DIR=$(CURDIR)/$(VIEWS_WORK) RUN_LOG_NAME_STEM=write_views_$(VIEW_CORNER) > /dev/null \
+    || { tail $(VIEWS_WORK)/write_views_$(VIEW_CORNER).log; exit 1; }
+VIEW_INPUTS := $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
+    $(VIEWS_WORK)/acq_engine.func.sdc scripts/write_views.tcl
+
+$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.ports: VIEW_CORNER = slow
+$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.ports &: $(VIEW_INPUTS)
+	$(VIEW_SESSION)
+
+$(VIEWS)/acq_engine_ff.lib: VIEW_CORNER = fast
+$(VIEWS)/acq_engine_ff.lib: $(VIEW_INPUTS)
+	$(VIEW_SESSION)
+
+# Read-back checks: every port of the layout, with its direction, in the
+# models (sta) and in the abstract (openroad)
+define LIBERTY_PORT_CHECK
+read_liberty $::env(VIEW_LIBERTY)
+set channel [open $::env(VIEW_PORTS)]
+set ports [split [string trim [read $channel]] \n]
+close $channel
+
+set faults 0
+foreach port $ports {
+  lassign $port name direction
+  set pin [get_lib_pins -quiet */acq_engine/$name]
+  if { [llength $pin] != 1 || [get_property $pin direction] ne $direction } {
+    puts "$name: no $direction pin"
+    incr faults
+  }
+}
+set bits 0
+foreach pin [get_lib_pins */acq_engine/*] {
+  if { ![$pin is_bus] } {
+    incr bits
+  }
+}
+puts "[file tail $::env(VIEW_LIBERTY)]: $bits pins for [llength $ports] ports, $faults missing or turned"
+exit [expr { $faults > 0 || $bits != [llength $ports] }]
+endef
+
+define LEF_PORT_CHECK
+read_lef $::env(TECH_LEF)
+read_lef $::env(VIEW_LEF)
+set master [[ord::get_db] findMaster acq_engine]
+set channel [open $::env(VIEW_PORTS)]
+set ports [split [string trim [read $channel]] \n]
+close $channel
+
+set faults 0
+foreach port $ports {
+  lassign $port name direction
+  set mterm [$master findMTerm $name]
+  if { $mterm eq "NULL" || [string tolower [$mterm getIoType]] ne $direction || [llength [$mterm getMPins]] == 0 } {
+    puts "$name: no $direction pin"
+    incr faults
+  }
+}
+set signals 0
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] ni {POWER GROUND} } {
+    incr signals
+  }
+}
+set size [format "%.3f x %.3f um" [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+puts "acq_engine.lef: $size, $signals pins for [llength $ports] ports, $faults missing or turned"
+exit [expr { $faults > 0 || $signals != [llength $ports] }]
+endef
