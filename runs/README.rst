@@ -4,8 +4,9 @@ Runs
 
 One row for each run that decided something. Slack is at SS (0.63 V,
 100 C) with 5% derates and 20 ps of setup uncertainty; placement rows use
-placement parasitics and ideal clocks. Area is the placed standard-cell and
-SRAM area. Each run has its own record beside this table.
+placement parasitics and ideal clocks, routed rows the sign-off command's
+extraction, with hold the worst over SS, TT and FF. Area is the standard-cell
+and SRAM area. Each run has its own record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,33 @@ SRAM area. Each run has its own record beside this table.
      -
      - 33,273
      - 2 failing endpoints, both in the rotation's read mux and phase slice
+   * - `04 <04-first-route.rst>`_
+     - 26c4639
+     - GDS, first whole sign-off runs
+     - +32.7 (flow)
+     - 0
+     - +7.0 (flow, FF)
+     - 0
+     - 0
+     - 34,155
+     - netlist reader stopped by latch names; port buffers; shift-mode hold
+   * - `05 <05-signoff.rst>`_
+     - 5b68aa9
+     - GDS, whole sign-off
+     - +17.7
+     - 0
+     - +2.9
+     - 1 track
+     - 0
+     - 33,843
+     - 27 checks pass; drc fails on the supply grid's via stacks
+   * - `06 <06-signoff.rst>`_
+     - aa0f7cb
+     - GDS, whole sign-off, recorded
+     - +21.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 33,753
+     - SIGNOFF PASS, 28 checks; recorded
