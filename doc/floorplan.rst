@@ -111,6 +111,60 @@ placement, with guessed M8 and M9 resistance and uniform activity, gave
 5.2% with the plan's grid and 2.0% with this one, against 3%. Sign-off
 measured 2.17% on VDD and 1.79% on VSS on the routed design of run 05.
 
+Spare cells
+===========
+
+Spare gates let a later metal-only change mend a fault in the released
+layout. A production block usually carries well under 1% of its cells as
+spares, and we place them in clusters where a fix is likely to be needed,
+so that a patch never has to run a long wire to reach a gate.
+
+One cluster stands for about every 4,000 cells of a unit: one in each of the
+14 correlator groups (3,942 cells each), one in the front end, one at the
+register port, one in the rotation, five along the FFT and one in the peak
+search, 23 in all. A unit with several clusters is cut into equal slices
+along its longer side. Each cluster starts at the median place of its
+slice's cells after global placement, and legalization puts it in the
+nearest free sites. The front-end cluster joins the front-end fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use in a patch
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any two-input function, with the inverter
+   * - INVx2
+     - 1
+     - inversion, or a stronger buffer with a second stage
+   * - AO22x1
+     - 1
+     - a 2:1 multiplexer with the inverter on its select
+   * - XOR2x1
+     - 1
+     - compare or parity
+   * - BUFx2
+     - 1
+     - a repeater or a delay on a hold fix
+   * - SDFHx1
+     - 1
+     - a register on ``clk``
+   * - TIELOx1
+     - 1
+     - holds every input of the cluster low
+
+That gives 230 cells, 0.27% of the 83,916 that synthesis makes. The cells
+are RVT with the drive strengths that repair uses, so a patch can use them
+without a timing surprise. Every gate is dont_touch so that repair leaves
+it alone. The spare flop is not, because the tree builder stops on a
+dont_touch register, and its clock pin hangs on ``clk`` so that the tree
+reaches it and a patch needs no clock wire. Its scan input is tied like the
+others, and it stays out of the scan chains. The layout pictures show each
+spare cell as a black ring. The stage is ``layout/spares.tcl``, which runs
+after the scan chains are stitched.
+
 Scan
 ====
 

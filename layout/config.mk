@@ -69,7 +69,7 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 # pin.
 export PLACE_DENSITY         ?= 0.65
 export DONT_BUFFER_PORTS      = 1
-export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LAYOUT_DIR)/post_global_place.tcl
 
 # Corners
 # Placement times at SS alone. From the clock tree on, each stage loads SS and

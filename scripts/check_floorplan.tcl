@@ -294,8 +294,9 @@ report_item macros [expr { $faults == {} }] \
 
 # Scan chains
 # Each chain runs from scan_in[k] to scan_out[k] over the SI pins of scan
-# flops, through buffers, inverters and lockup latches. Every scan flop is in
-# exactly one chain, and the chains' lengths differ by one flop at most.
+# flops, through buffers, inverters and lockup latches. Every scan flop but
+# the spares is in exactly one chain, and the chains' lengths differ by one
+# flop at most.
 proc signal_inputs { master } {
   set count 0
   foreach mterm [$master getMTerms] {
@@ -336,7 +337,9 @@ set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master findMTerm SI] != "NULL" } {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  } elseif { [$master findMTerm SI] != "NULL" } {
     dict set scan_flops [$inst getName] 0
   } elseif { [regexp {^DFF[HL]} [$master getName]]
     && [$master findMTerm RESETN] == "NULL" && [$master findMTerm SETN] == "NULL" } {

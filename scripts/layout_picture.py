@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture of a placed or routed DEF: cells coloured by unit, SRAMs and the outline.
+"""Layout picture of a placed or routed DEF: cells coloured by unit, SRAMs, spare cells and the outline.
 
 usage: layout_picture.py DESIGN.def OUT.png [pixels per um]
 """
@@ -22,6 +22,7 @@ UNIT_COLOURS = [
     (r"^u_regs\.", (120, 120, 120)),
 ]
 OTHER = (190, 190, 190)
+SPARE = (0, 0, 0)
 SRAM = (40, 40, 40)
 BACKGROUND = (255, 255, 255)
 OUTSIDE = (225, 225, 235)
@@ -77,7 +78,11 @@ def main():
             if inside(outline, column / scale, y):
                 image[row, column] = BACKGROUND
     patterns = [(re.compile(pattern), colour) for pattern, colour in UNIT_COLOURS]
+    spares = []
     for name, master, x, y, orient in cells:
+        if name.startswith("spare_"):
+            spares.append((x, y))
+            continue
         if master in SRAM_SIZES:
             w, h = SRAM_SIZES[master]
             r0, r1 = rows - 1 - int((y + h) * scale), rows - 1 - int(y * scale)
@@ -89,6 +94,14 @@ def main():
         row, column = rows - 1 - int((y + 0.135) * scale), int((x + 0.1) * scale)
         if 0 <= row < rows and 0 <= column < columns:
             image[row, column] = colour
+
+    # Spare cells as black rings, drawn last so they stay visible
+    for x, y in spares:
+        row, column = rows - 1 - int((y + 0.135) * scale), int((x + 0.1) * scale)
+        for dr in range(-4, 5):
+            for dc in range(-4, 5):
+                if max(abs(dr), abs(dc)) >= 3 and 0 <= row + dr < rows and 0 <= column + dc < columns:
+                    image[row + dr, column + dc] = SPARE
     write_png(png_path, image)
 
 

@@ -29,7 +29,9 @@ def planned_lengths(total):
 
 def write_lengths(args):
     with open(args.netlist) as handle:
-        total = sum(1 for master, _, _ in cells(handle.read()) if SCAN_FLOP.match(master))
+        # Spare flops have their scan inputs tied and stay out of the chains
+        total = sum(1 for master, name, _ in cells(handle.read())
+                    if SCAN_FLOP.match(master) and not name.startswith("spare_"))
     lengths = planned_lengths(total)
     with open(args.output, "w") as handle:
         for chain, length in enumerate(lengths):
