@@ -73,3 +73,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_max_pass_overhead_cycles"
 max = 33999
+
+# Outline at 62% utilization of the L core: a 315.9 x 210.6 um box less the
+# capture memory's notch
+[[goal]]
+figure = "die_area_um2"
+min = 66000
+max = 66530
