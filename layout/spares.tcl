@@ -5,7 +5,8 @@
 # Inputs are tied low through a tie cell of the cluster's own. The gates are
 # dont_touch, so repair neither sizes nor removes them. The flop stays free,
 # because the tree builder stops on a dont_touch register, and it hangs on
-# the core clock so that the tree reaches it.
+# the core clock so that the tree reaches it. No net is named like an
+# instance, since parasitics readers then take a wire node for a pin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cells_per_cluster 4000
@@ -80,7 +81,7 @@ foreach { unit pattern } $units {
   foreach place [cluster_places $places $clusters] {
     lassign $place x y
     set prefix spare_${unit}_$index
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     set cluster [list $tie]
