@@ -69,7 +69,8 @@
       "+test=port_reset +seed=6",
       "+test=start_window +seed=9",
       "+test=registers +seed=8",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=gap_cost +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

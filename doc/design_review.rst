@@ -140,3 +140,22 @@ status of each run is in the README and in runs/.
      - high
      - Six flush advances.
      - every bit-exact run (the last block enters every result).
+   * - R16
+     - From a reading of the design after sign-off: nothing showed that each
+       missing beat costs exactly one cycle. The ``workload`` run compared
+       the last beat to ``reg_irq`` of its two passes only within one port
+       cycle (about seven core cycles), and the pass overhead moved by up to
+       seven cycles between passes with the phase of the two crossings. An
+       extra cycle at each gap at a block end, after the last beat or in
+       the flush would hide in that window in a short pass.
+     - low
+     - No design change. A run with ``reg_clk`` at 5 ns and the core locked
+       to it at 5/7 ns, so that both crossings take a fixed number of core
+       cycles. Passes without gaps pin the drain from the last beat to
+       ``reg_irq`` to one core cycle, and each gap pattern is then trimmed so
+       that one cycle more, or in one pass one cycle less, moves ``reg_irq``
+       a whole port cycle.
+     - ``gap_cost`` run: no gaps, single gaps, runs, gaps at every block
+       end and before the last beat, all bit-exact, with the drain at 28,997
+       cycles in every pass. The fault ``tests/faults/block_end_gap.patch``
+       (sign-off faults) fails it.

@@ -89,3 +89,9 @@ reason = "lockup latches where a scan chain passes from reg_clk to clk; they are
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port takes byte addresses of word registers, so bits 1:0 are ignored as the interface specification states"
+
+# A missing beat at a block end that costs two core cycles instead of one;
+# results stay bit-exact, and only the gap_cost run resolves the extra cycles
+[[fault]]
+patch = "tests/faults/block_end_gap.patch"
+fails = "bench"

@@ -13,8 +13,34 @@ module acq_engine_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
+  // In the gap_cost run the core clock is locked to the port clock instead:
+  // seven core cycles to each port cycle of 5 ns, at a fixed phase, so that
+  // both crossings take a fixed number of core cycles. The port clock stays
+  // at the 5 ns of the specification and the core runs at 5/7 ns (1.4 GHz),
+  // below its 1.47 GHz limit. 5/7 ns is no whole number of picoseconds, so
+  // each port cycle sets the core edges anew from its own rising edge: the
+  // first core edge comes a quarter core cycle after it, and the pattern of
+  // rounding repeats in every port cycle. Before the first port edge clk
+  // stays low.
+  localparam int LOCK_RATIO = 7;
+  bit clocks_locked = 1'b0;
+
   initial begin : core_clock
+    string test;
     void'($value$plusargs("period_ns=%f", clock_period_ns));
+    if ($value$plusargs("test=%s", test) && test == "gap_cost") begin
+      clocks_locked = 1'b1;
+      clock_period_ns = port_period_ns / LOCK_RATIO;
+      forever begin
+        realtime port_edge;
+        @(posedge reg_clk);
+        port_edge = $realtime;
+        for (int k = 0; k < 2 * LOCK_RATIO; k++) begin
+          #(port_edge + (real'(k) + 0.5) * clock_period_ns / 2.0 - $realtime);
+          clk = ~clk;
+        end
+      end
+    end
     forever #(clock_period_ns / 2.0) clk = ~clk;
   end
 
@@ -723,6 +749,207 @@ module acq_engine_tb;
       fail($sformatf("last beat to reg_irq took %0d and %0d cycles", drain[0], drain[1]));
   endtask
 
+  // Cost of each missing beat, cycle for cycle (gap_cost run). The clocks are
+  // locked (see core_clock), so START and done cross in a fixed number of
+  // core cycles. Each missing beat holds the port for exactly one cycle, and
+  // from the last beat on nothing may depend on the gaps: done must follow
+  // the last beat after the same number of core cycles in every pass.
+  // reg_irq then rises at a port edge, and port edges come every seven core
+  // cycles, so one pass shows that number only to within seven cycles. Call
+  // drain the number of core cycles from the last beat to reg_irq that a
+  // port edge at the best place would give. A pass shows the drain rounded
+  // up to the next port edge, by an amount that the phase of its last beat
+  // against the port edges sets, and that phase moves by one with each
+  // bubble and with each block (1,023 beats are one more than a multiple of
+  // seven).
+  //
+  // First, passes without gaps pin the drain to one value. The first has
+  // eight blocks, and each further one has as many more blocks as puts its
+  // port edge in the middle of the drains still possible, so that it halves
+  // them. After the last beat the engine does the same work for any number
+  // of blocks: the flush, then 256 inputs a correlator into the FFT. Then
+  // each gap pattern runs on eight blocks with a trim, a run of gaps in
+  // mid-block, that puts a port edge exactly one drain after its last beat.
+  // reg_irq must come at that edge: one core cycle more, anywhere in the
+  // pass, in the flush or in the back end, would move it a whole port cycle
+  // later. Last, a pass with every kind of gap puts its port edge six cycles
+  // after that, where one cycle less would move reg_irq a port cycle
+  // earlier.
+
+  typedef enum {GAPS_NONE, GAPS_SINGLE, GAPS_RUNS, GAPS_BLOCK_ENDS, GAPS_BEFORE_LAST, GAPS_ALL} gap_pattern_t;
+
+  localparam int GAP_COST_BLOCKS = 8;
+  localparam int TRIM_BEAT = 4 * BEATS_PER_BLOCK + 511;
+
+  longint gap_cost_fill = -1;
+  longint drain_low = 0;
+  longint drain_high = 0;
+  int gap_cost_passes = 0;
+
+  function automatic int modulo(longint value, int base);
+    return int'(((value % base) + base) % base);
+  endfunction
+
+  // Positions 3 to 1019 of a block, away from its ends
+  function automatic bit mid_block(int index);
+    int position = index % BEATS_PER_BLOCK;
+    return position >= 3 && position <= BEATS_PER_BLOCK - 4;
+  endfunction
+
+  // Gaps before each beat of a pass. The first beat has none, so that every
+  // gap is a cycle with s_axis_tready high.
+  function automatic void make_gaps(gap_pattern_t pattern, int blocks, ref int gaps[$]);
+    int total = blocks * BEATS_PER_BLOCK;
+    gaps.delete();
+    for (int i = 0; i < total; i++) gaps.push_back(0);
+    if (pattern inside {GAPS_SINGLE, GAPS_ALL})
+      for (int i = 1; i < total; i++)
+        if (mid_block(i) && rng.below(100) < 4) gaps[i] += 1;
+    if (pattern inside {GAPS_RUNS, GAPS_ALL})
+      for (int run = 0; run < 3 * blocks; run++) begin
+        int i;
+        do i = rng.below(total); while (!mid_block(i));
+        gaps[i] += 2 + rng.below(30);
+      end
+    // before the last beat of each block, between two blocks, and after the
+    // first beat of each block
+    if (pattern inside {GAPS_BLOCK_ENDS, GAPS_ALL})
+      for (int i = 0; i < total; i += BEATS_PER_BLOCK) begin
+        if (i > 0) begin
+          gaps[i - 1] += 1 + rng.below(3);
+          gaps[i] += 1 + rng.below(3);
+        end
+        gaps[i + 1] += 1 + rng.below(3);
+      end
+    if (pattern inside {GAPS_BEFORE_LAST, GAPS_ALL}) begin
+      gaps[total - 1] += 1 + rng.below(12);
+      gaps[total - 2] += 1 + rng.below(3);
+      gaps[total - 3] += 1;
+    end
+  endfunction
+
+  function automatic longint gap_sum(int gaps[$]);
+    longint sum = 0;
+    foreach (gaps[i]) sum += gaps[i];
+    return sum;
+  endfunction
+
+  // How far a pass must be moved (in bubbles or blocks) to put a port edge
+  // exactly `after` core cycles after its last beat. The last beat comes
+  // fill + beats + bubbles - 1 cycles after START, and port edges come at
+  // multiples of seven cycles after START.
+  function automatic int shift_for(int blocks, longint bubbles, longint after);
+    return modulo(-(gap_cost_fill + blocks * BEATS_PER_BLOCK + bubbles - 1 + after), LOCK_RATIO);
+  endfunction
+
+  // One pass with the given gaps and a run of trim gaps before TRIM_BEAT,
+  // checked against the model. With expected at zero or more, reg_irq must
+  // come exactly that many core cycles after the last beat.
+  task automatic gap_cost_pass(string label, int blocks, int gaps[$], int trim, longint expected = -1);
+    bit [15:0] beats[$];
+    satellite sat = random_satellite();
+    pass_config_t cfg;
+    longint drain;
+    longint phase;
+    sat.amplitude = 0.12;
+    cfg = satellite_config(sat, blocks, 3);
+    sat.make_beats(rng, blocks, beats);
+    gaps[TRIM_BEAT] += trim;
+    program_config(cfg);
+    flush_source();
+    foreach (beats[i]) begin
+      beat_t beat;
+      beat.data = beats[i];
+      beat.gap = gaps[i];
+      offer_queue.push_back(beat);
+    end
+    start_pass(1'b1);
+    read_in_start_window(label);
+    wait_pass_done(label);
+    check_results(label);
+    // a few blocks fill only a few of the 256 points, so the bin is left out
+    check_detection(sat, cfg, label, 1'b0);
+    clear_status(STATUS_DONE);
+    gap_cost_passes++;
+
+    // the bench's own bookkeeping and the locked clocks
+    if (bubble_cycles != gap_sum(gaps))
+      fail($sformatf("%s: %0d bubbles counted, %0d gaps queued", label, bubble_cycles, gap_sum(gaps)));
+    if ((irq_cycle - start_cycle) % LOCK_RATIO != 0)
+      fail($sformatf("%s: reg_irq %0d core cycles after START, not a whole number of port cycles", label,
+                     irq_cycle - start_cycle));
+
+    // START crosses in the same number of cycles every time
+    if (gap_cost_fill < 0) gap_cost_fill = ready_cycle - start_cycle;
+    else if (ready_cycle - start_cycle != gap_cost_fill)
+      fail($sformatf("%s: s_axis_tready rose %0d cycles after START, in the first pass after %0d", label,
+                     ready_cycle - start_cycle, gap_cost_fill));
+
+    drain = irq_cycle - last_beat_cycle;
+    phase = modulo(last_beat_cycle - start_cycle, LOCK_RATIO);
+    note($sformatf("gap_cost %s: %0d blocks, %0d bubbles (trim %0d), last beat at phase %0d, drain %0d, overhead %0d",
+                   label, blocks, bubble_cycles, trim, phase, drain, pass_overhead));
+
+    // A pattern pass must meet its port edge exactly. A reference pass
+    // narrows the drains that every reference pass so far allows.
+    if (expected >= 0) begin
+      if (drain != expected) begin
+        string how = drain > expected ? "later" : "earlier";
+        string cost = drain > expected ? "more" : "less";
+        fail($sformatf("%s: reg_irq %0d core cycles after the last beat, expected exactly %0d: done came at least one core cycle %s than without gaps, so these gaps cost %s than one cycle each",
+                       label, drain, expected, how, cost));
+      end
+    end else begin
+      if (gap_cost_passes == 1 || drain - (LOCK_RATIO - 1) > drain_low) drain_low = drain - (LOCK_RATIO - 1);
+      if (gap_cost_passes == 1 || drain < drain_high) drain_high = drain;
+      if (drain_low > drain_high)
+        fail($sformatf("%s: no single drain fits every pass without gaps (last beat to reg_irq %0d, now between %0d and %0d)",
+                       label, drain, drain_low, drain_high));
+    end
+  endtask
+
+  task automatic test_gap_cost();
+    int gaps[$];
+    gap_pattern_t patterns[4] = '{GAPS_SINGLE, GAPS_RUNS, GAPS_BLOCK_ENDS, GAPS_BEFORE_LAST};
+    string names[4] = '{"single gaps", "runs of gaps", "gaps at every block end", "gaps before the last beat"};
+    longint drain;
+
+    if (!clocks_locked) begin
+      fail("gap_cost runs only with the locked clocks");
+      return;
+    end
+
+    // Reference passes without gaps, the later ones with their port edge in
+    // the middle of the drains still possible
+    make_gaps(GAPS_NONE, GAP_COST_BLOCKS, gaps);
+    gap_cost_pass("no gaps", GAP_COST_BLOCKS, gaps, 0);
+    for (int reference = 0; reference < 3 && drain_low < drain_high; reference++) begin
+      int blocks = GAP_COST_BLOCKS + shift_for(GAP_COST_BLOCKS, 0, drain_low + (drain_high - drain_low) / 2);
+      make_gaps(GAPS_NONE, blocks, gaps);
+      gap_cost_pass("no gaps", blocks, gaps, 0);
+    end
+    if (drain_low != drain_high) begin
+      fail($sformatf("the passes without gaps leave the drain between %0d and %0d", drain_low, drain_high));
+      return;
+    end
+    drain = drain_low;
+    note($sformatf("gap_cost: drain %0d core cycles, START to s_axis_tready %0d", drain, gap_cost_fill));
+
+    // each pattern with a port edge exactly one drain after its last beat
+    foreach (patterns[i]) begin
+      make_gaps(patterns[i], GAP_COST_BLOCKS, gaps);
+      gap_cost_pass(names[i], GAP_COST_BLOCKS, gaps, shift_for(GAP_COST_BLOCKS, gap_sum(gaps), drain), drain);
+    end
+
+    // every kind of gap, with the port edge six cycles late
+    make_gaps(GAPS_ALL, GAP_COST_BLOCKS, gaps);
+    gap_cost_pass("every kind of gap, edge 6 late", GAP_COST_BLOCKS, gaps,
+                  shift_for(GAP_COST_BLOCKS, gap_sum(gaps), drain + LOCK_RATIO - 1), drain + LOCK_RATIO - 1);
+
+    note($sformatf("gap_cost: %0d passes, each with a drain of %0d core cycles and an overhead of %0d at the nearest port edge",
+                   gap_cost_passes, drain, gap_cost_fill - 1 + drain));
+  endtask
+
   // 256 blocks, a bit edge at 19 and a code rate
   task automatic test_long();
     bit [15:0] beats[$];
@@ -1345,6 +1572,7 @@ module acq_engine_tb;
       "port_reset":   watchdog_cycles = 90000;
       "start_window": watchdog_cycles = 420000;
       "test_mode":    watchdog_cycles = 120000;
+      "gap_cost":     watchdog_cycles = 560000;
       default:        watchdog_cycles = 180000;
     endcase
     watchdog_ns = watchdog_cycles * clock_period_ns;
@@ -1359,6 +1587,7 @@ module acq_engine_tb;
       "start_window": test_start_window();
       "registers":    test_registers();
       "test_mode":    test_test_mode();
+      "gap_cost":     test_gap_cost();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
