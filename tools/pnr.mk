@@ -32,8 +32,8 @@ floorplan place cts grt route finish: layout-input
 
 # DEF of a stage, for the sign-off command and pictures
 $(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
-	echo "read_db $<; write_def $@" > $(LAYOUT_WORK)/write_def.tcl
-	laypnr -exit $(LAYOUT_WORK)/write_def.tcl > $(LAYOUT_WORK)/write_def.log 2>&1
+	echo "read_db $<; write_def $@" > $(LAYOUT_WORK)/write_def_$*.tcl
+	laypnr -exit $(LAYOUT_WORK)/write_def_$*.tcl > $(LAYOUT_WORK)/write_def_$*.log 2>&1
 
 # Floorplan and scan targets of the placed design
 .PHONY: check-floorplan
@@ -80,6 +80,7 @@ VIEWS := build/acq_engine/views
 VIEWS_WORK := $(VIEWS)/work
 VIEW_LIBERTY := $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine_ff.lib
 VIEW_FILES := $(addprefix $(VIEWS)/acq_engine.,gds lef v spef func.sdc shift.sdc) $(VIEW_LIBERTY)
+VIEW_FILES += $(VIEWS)/acq_engine.pins.csv
 
 # The two sessions run one after the other, at PNR_THREADS each.
 .PHONY: views
@@ -103,9 +104,7 @@ $(addprefix $(VIEWS)/acq_engine.,gds v spef): $(VIEWS)/acq_engine.%: $(LAYOUT_RE
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(VIEWS)/acq_engine.,func.sdc shift.sdc): $(VIEWS)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# The SDC views are written with every value resolved (views_timing.mk).
 
 # write_timing_model counts an input's driving cell into each of its arcs,
 # the clock port's into every arc, so the models are written without them.
@@ -114,8 +113,9 @@ $(VIEWS_WORK)/acq_engine.func.sdc: constraints/acq_engine.func.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # One session a corner: with both corners loaded, the fast model takes the
-# slow clock-to-output. The slow session also writes the abstract and the
-# port list that the checks compare against.
+# slow clock-to-output. The slow session also writes the abstract (with the
+# writer's own full-box one kept as acq_engine.box.lef) and the port list
+# that the checks compare against.
 VIEW_SESSION = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_CORNER=$(VIEW_CORNER) \
     VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SDC=$(CURDIR)/$(VIEWS_WORK)/acq_engine.func.sdc \
     VIEW_PORTS=$(CURDIR)/$(VIEWS_WORK)/acq_engine.ports \
@@ -124,8 +124,8 @@ VIEW_SESSION = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_COR
 VIEW_INPUTS := $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
     $(VIEWS_WORK)/acq_engine.func.sdc scripts/write_views.tcl
 
-$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.ports: VIEW_CORNER = slow
-$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.ports &: $(VIEW_INPUTS)
+$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.box.lef $(VIEWS_WORK)/acq_engine.ports: VIEW_CORNER = slow
+$(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.box.lef $(VIEWS_WORK)/acq_engine.ports &: $(VIEW_INPUTS)
 	$(VIEW_SESSION)
 
 $(VIEWS)/acq_engine_ff.lib: VIEW_CORNER = fast
