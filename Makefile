@@ -10,6 +10,9 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/views_timing.mk
+include tools/views_abstract.mk
+include tools/report_classes.mk
 
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
@@ -22,9 +25,9 @@ early: $(LAYOUT_RESULTS)/3_place.def
 # the routed design, then every check of the sign-off command
 .PHONY: signoff
 signoff: final
-	$(MAKE) check-flow checks CHECK_STAGE=6_final
+	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
 	$(MAKE) reset-x-netlist RESET_NETLIST=build/checks/netlist/layout_6_final.v
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/acq_engine
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/acq_engine
 
 # Sign-off of the routed layout's placement, SRAMs, supplies and wiring
 .PHONY: layout-checks
@@ -34,11 +37,16 @@ layout-checks: $(LAYOUT_FINAL)/acq_engine.def
 # Function checks of the sign-off command, coverage included since RTL freeze
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff/function
 
 .PHONY: mutants
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out build/signoff/mutants
+
+# Read-back checks of the hand-off views, each also on a bad input
+.PHONY: view-checks
+view-checks: check-abstract check-abstract-fault check-sdc-views check-sdc-views-fault \
+    check-liberty-views check-liberty-views-fault
 
 # Layout pictures of the placed and the routed design
 .PHONY: picture

@@ -19,7 +19,89 @@ write_timing_model -library_name acq_engine_$suffix $views/acq_engine_$suffix.li
 # Abstract and port list
 # Neither depends on the corner, so the slow session alone writes them.
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/acq_engine.lef
+  set block [ord::get_db_block]
+  set work [file dirname $::env(VIEW_PORTS)]
+  write_abstract_lef -bloat_occupied_layers $work/acq_engine.box.lef
+
+  # The writer covers the whole box on each layer in use, the notch
+  # included. We keep its pins and layer list and cover only the die's
+  # outline, so the capture memory can stand in the notch.
+  set channel [open $work/acq_engine.box.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines "  OBS"]
+  set end [lsearch -exact -start [expr { $start + 1 }] $lines "  END"]
+  if { $start < 0 || $end < 0 } {
+    error "abstract: no OBS section in the writer's output"
+  }
+  set used {}
+  foreach line [lrange $lines $start+1 $end-1] {
+    if { [regexp {^\s*LAYER (\S+) ;$} $line -> name] } {
+      lappend used $name
+    } elseif { ![regexp {^\s*RECT\s} $line] } {
+      error "abstract: unexpected line in the writer's OBS: $line"
+    }
+  }
+
+  # Cut layers between two covered layers are covered too
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    set below [$layer getLowerLayer]
+    set above [$layer getUpperLayer]
+    if { $name in $used || ([$layer getType] eq "CUT" && $below ne "NULL" && $above ne "NULL"
+                            && [$below getName] in $used && [$above getName] in $used) } {
+      lappend layers $name
+    }
+  }
+  foreach name $used {
+    if { $name ni $layers } {
+      error "abstract: layer $name of the writer's OBS is not in the technology"
+    }
+  }
+
+  # Outline in horizontal slabs
+  set points [[$block getDieAreaPolygon] getPoints]
+  set edges [concat [lrange $points 1 end] [lrange $points 0 0]]
+  set levels [lsort -integer -unique [lmap point $points { lindex $point 1 }]]
+  set rects {}
+  foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+    set middle [expr { ($low + $high) / 2.0 }]
+    set crossings {}
+    foreach point $points next $edges {
+      lassign $point x1 y1
+      lassign $next x2 y2
+      if { $x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2) } {
+        lappend crossings $x1
+      }
+    }
+    foreach {left right} [lsort -integer $crossings] {
+      lappend rects [list $left $low $right $high]
+    }
+  }
+
+  proc lef_microns { values } {
+    set places [expr { round(log10([[ord::get_db_block] getDbUnitsPerMicron])) }]
+    lmap value $values { regsub {\.?0+$} [format %.*f $places [ord::dbu_to_microns $value]] "" }
+  }
+  set obstructions [list "  OBS"]
+  foreach name $layers {
+    lappend obstructions "    LAYER $name ;"
+    foreach rect $rects {
+      lappend obstructions "      RECT [join [lef_microns $rect]] ;"
+    }
+  }
+
+  # The kit's technology LEF has no OVERLAP layer, and OpenROAD's LEF reader
+  # stops reading an OBS at the first unknown layer with only a warning. The
+  # outline goes last, so that a reader without the layer loses nothing else.
+  lappend obstructions "    LAYER OVERLAP ;" "      POLYGON [join [lef_microns [concat {*}$points]]] ;"
+  set lines [lreplace $lines $start $end-1 {*}$obstructions]
+  set channel [open $views/acq_engine.lef w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts "abstract: the outline in [llength $rects] rectangles on each of [llength $layers] layers, and on OVERLAP"
+
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if { [$bterm getSigType] ni {POWER GROUND} } {
