@@ -91,3 +91,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 33,753
      - SIGNOFF PASS, 28 checks; recorded
+   * - `07 <07-spares.rst>`_
+     - e126b08
+     - GDS with spare cells, whole sign-off and reruns
+     - +19.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 33,741
+     - trial: tie nets named like their cells failed nine checks; all pass after the rename

@@ -1,0 +1,545 @@
+===================
+Integration notes
+===================
+
+The acquisition engine, ``acq_engine``, is one flat ASAP7 block shaped as an
+L around the capture memory. It runs its core on ``clk`` at 680 ps
+(1.47 GHz) and its register port on ``reg_clk`` at 5 ns, and the two clocks
+are asynchronous. The sample stream comes in from the capture memory across
+the notch's lower edge, the register port faces the control processor on the
+left edge, and the scan pins sit on the bottom edge. These notes are for
+placing the block in the chip. The function, ports and registers are in the
+specification and the interface specification.
+
+Figures come from run 07 (commit e126b08, the first layout with spare
+cells) unless a table names another source. Run 06 (commit aa0f7cb) is the
+layout before the spare cells, and the pins and the grid have not moved
+since. The release run's record says whether a later run gave the same
+figures.
+
+Outline
+=======
+
+The die is the L itself, a 315.9 x 210.6 um box with the capture memory's
+notch cut from its upper right corner. Coordinates in these notes are in the
+block's own frame, with the origin at the box's lower left corner and the
+block in orientation N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 315.9 x 210.6 um
+   * - notch
+     - 126.36 x 94.77 um, from (189.54, 115.83) to the box's upper right corner
+   * - die outline, counter-clockwise
+     - (0, 0), (315.9, 0), (315.9, 115.83), (189.54, 115.83), (189.54, 210.6), (0, 210.6)
+   * - core
+     - the same L, 1.08 um inside the die
+   * - signal routing
+     - M1 to M7
+   * - supply mesh
+     - M8 and M9, with the M9 straps as supply pins
+
+The derivation of these sizes is in the floorplan document, section Sizes.
+
+The notch
+---------
+
+The notch belongs to the chip. The block has no cell, wire, strap or via in
+it on any layer from M1 to M9, which we checked on the final GDS of the
+layout rebuilt from commit b3e2c75, before the spare cells. The spare cells
+sit inside the core, and ``make check-floorplan`` finds no object in the
+notch in run 07. The capture memory is meant to go there,
+abutting the notch's lower edge with its stream pins facing ours (see
+`Pins`_), but any macro, cell or chip route may use the notch.
+
+No halo is needed at the notch edges. The router treats the notch as a wide
+obstruction, so it kept every wire of the block at least the kit's
+wide-metal spacing (0.072 um on M4 to M7) away from both notch edges. On the
+same GDS the nearest shape is an M5 wire 0.074 um below the lower edge. The
+supply straps stop 0.3 um short of the edges on M5 to M7 and 1.0 um short on
+M9, and the cells and rails 1.08 um short. A shape of the chip may therefore
+touch the notch edges.
+
+The LEF abstract gives the bounding box as its SIZE and the L as a polygon
+on the OVERLAP layer. Its obstructions cover only the L, on every layer that
+the block uses, so the notch is free to the chip's placer and router. A
+floorplan that reads only the SIZE sees the whole box, and the chip must use
+the outline to put the capture memory in the notch. The kit's technology LEF
+defines no OVERLAP layer, so a LEF reader may warn about it and drop the
+polygon. The outline is written last in the obstructions for that reason,
+and the obstructions alone still leave the notch free. The read-back check
+``make check-abstract`` places a stand-in of the capture memory in the notch
+of the abstract.
+
+Pins
+====
+
+Signal pins are on M5 along horizontal edges and on M4 along the left edge.
+Every signal pin is 0.024 um wide and 0.192 um long on M5, or 0.084 um by
+0.024 um on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placed by
+   * - notch's lower edge, west to east
+     - M5
+     - ``clk``, ``rst_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[0]`` to ``[15]``, 1.92 um apart
+     - fixed in the layout script
+   * - left edge, within the band between the two SRAM rows
+     - M4
+     - the register port, with ``reg_clk`` and ``reg_rst_n`` (78 pins)
+     - the pin placer, ordered by wire length
+   * - bottom edge, in the gaps between the SRAMs
+     - M5
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - fixed in the layout script
+
+The pin-order file ``acq_engine.pins.csv`` of the hand-off views gives every
+signal pin's position, the register port's included. It names the die edge
+of each pin (``notch_lower``, ``left``, ``bottom``) with its layer and its
+position along that edge, from the edge's west or south end. The floorplan
+document, section Pins, gives the reasons for this placement.
+
+Stream pins
+-----------
+
+The stream pins follow the capture memory's pin order (interface
+specification, section Sample stream). Each pin is centred 0.192 um below
+the notch's lower edge (y = 115.638 um), so it stops 0.096 um short of the
+edge, and the chip's route closes that gap to the capture memory's pin. The
+positions below are read from the routed DEF of the layout rebuilt from
+commit b3e2c75. The last column is the position that the pin-order file
+gives. The pin script has not changed since run 06, and the pins are fixed
+by it, so run 07 has them in the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - x (um)
+     - Along the notch's lower edge (um)
+   * - ``clk``
+     - in
+     - 234.492
+     - 44.952
+   * - ``rst_n``
+     - in
+     - 236.412
+     - 46.872
+   * - ``s_axis_tvalid``
+     - in
+     - 238.332
+     - 48.792
+   * - ``s_axis_tready``
+     - out
+     - 240.252
+     - 50.712
+   * - ``s_axis_tdata[0]``
+     - in
+     - 242.172
+     - 52.632
+   * - ``s_axis_tdata[1]``
+     - in
+     - 244.092
+     - 54.552
+   * - ``s_axis_tdata[2]``
+     - in
+     - 246.012
+     - 56.472
+   * - ``s_axis_tdata[3]``
+     - in
+     - 247.932
+     - 58.392
+   * - ``s_axis_tdata[4]``
+     - in
+     - 249.852
+     - 60.312
+   * - ``s_axis_tdata[5]``
+     - in
+     - 251.772
+     - 62.232
+   * - ``s_axis_tdata[6]``
+     - in
+     - 253.692
+     - 64.152
+   * - ``s_axis_tdata[7]``
+     - in
+     - 255.612
+     - 66.072
+   * - ``s_axis_tdata[8]``
+     - in
+     - 257.532
+     - 67.992
+   * - ``s_axis_tdata[9]``
+     - in
+     - 259.452
+     - 69.912
+   * - ``s_axis_tdata[10]``
+     - in
+     - 261.372
+     - 71.832
+   * - ``s_axis_tdata[11]``
+     - in
+     - 263.292
+     - 73.752
+   * - ``s_axis_tdata[12]``
+     - in
+     - 265.212
+     - 75.672
+   * - ``s_axis_tdata[13]``
+     - in
+     - 267.132
+     - 77.592
+   * - ``s_axis_tdata[14]``
+     - in
+     - 269.052
+     - 79.512
+   * - ``s_axis_tdata[15]``
+     - in
+     - 270.972
+     - 81.432
+
+Clocks
+======
+
+``clk`` and ``reg_clk`` are asynchronous in functional use. In scan shift
+both run at 10 ns and in phase (specification, section Clocks, resets and
+modes). Each block-level tree starts at its pin. ``clk`` enters at the
+stream pins, and ``reg_clk`` on the left edge with the register port.
+
+The chip's tree should balance each clock pin of the block against its own
+sinks by the insertion delays below. They are the rising-edge arrivals at the
+register clock pins, from the clock pin, on the extracted routed design,
+midway between the early and late arrivals of the functional constraints.
+The figures come from ``make clock-6_final`` on the layout of run 07. The
+spare flops are among the ``clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion min to max (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+   * - ``clk``
+     - SS
+     - 14,964
+     - 252.2 to 277.8
+     - 262.6
+     - 25.6
+     - within 8.1
+   * - ``clk``
+     - FF
+     - 14,964
+     - 150.6 to 176.8
+     - 162.0
+     - 26.1
+     - within 7.6
+   * - ``reg_clk``
+     - SS
+     - 347
+     - 243.5 to 255.9
+     - 253.4
+     - 12.4
+     - within 9.9
+   * - ``reg_clk``
+     - FF
+     - 347
+     - 155.5 to 161.8
+     - 159.5
+     - 6.2
+     - within 4.0
+
+The SRAM clock pins are left out of the table. They hang on the register
+tree behind their clock gates and lie within 8.0 ps (SS) and 9.7 ps (FF)
+of the ``clk`` register mean (same command).
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+active low and asynchronous at the pins. Each is synchronized to its own
+clock by two flops, for assertion and for release, and both clocks must run
+while a reset is held, for at least four cycles of that reset's clock. The
+details are in the specification, section Clocks, resets and modes.
+
+The two resets may be used apart. ``rst_n`` alone ends a running pass. The
+register port then reports the core as not ready and the pass as aborted,
+and it keeps its configuration and last results. ``reg_rst_n`` alone returns
+the configuration, flags and result copies to their defaults and drops a
+start request that the core has not yet acknowledged, while a running pass
+goes on. Every combination is listed in the interface specification,
+section Where requests meet.
+
+Port budgets
+============
+
+The block was closed against the port delays that the specification sets
+(section Timing budget). Every delay counts from the mean clock arrival at
+the block's registers, not from the clock pin. The stream budgets
+therefore assume that the capture memory's clock arrives together with the
+mean of the block's ``clk`` registers. The specification also requires
+the registers on port paths to arrive within 30 ps of the mean (section
+Floorplan), and the clock table gives the measured spread. Minimum delays
+are 0 ps throughout, so hold at the ports is checked with the data changing
+at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, max
+     - Output delay, max
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - clk
+     - func
+     - 270 ps
+     -
+   * - ``s_axis_tready``
+     - clk
+     - func
+     -
+     - 300 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rst_n``
+     - reg_clk
+     - func
+     - 2.5 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - reg_clk
+     - func
+     -
+     - 2.5 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     - func
+     - 25% of the period
+     - 25% of the period
+   * - every port
+     - its clock
+     - shift
+     - 25% of the period
+     - 25% of the period
+
+The functional constraints drive every input from a BUFx2 cell and load
+``s_axis_tready`` and ``scan_out`` with 4 fF and the register port's outputs
+with 10 fF. Setup is timed at SS with 5% derates and 20 ps of setup
+uncertainty on ``clk`` (150 ps on ``reg_clk``), and hold at SS, TT and FF.
+
+Scan
+====
+
+Scan shift runs with ``test_mode`` held at 1, which bypasses the reset
+synchronizers, and ``scan_en`` at 1. Both resets are held inactive, and
+``clk`` and ``reg_clk`` are driven in phase (see `Clocks`_). Each ``scan_in[k]``
+shifts through chain *k* to ``scan_out[k]`` on rising edges. In functional
+use ``test_mode`` and ``scan_en`` must be held at 0.
+
+Chains 0 to 6 take their ``reg_clk`` flops first and pass to ``clk``
+through one lockup latch each, and chain 7 holds only ``clk`` flops. Every
+chain ends on a ``clk`` flop with a synchronous reset, so ``scan_out`` is
+timed against ``clk`` and is known after a reset. Each scan flop shifts
+through its inverted output, so with an odd chain length ``scan_out[k]``
+gives the complement of the bit that went in one chain length earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - chains
+     - 8 of 1,911 flops each, all shifting correctly
+     - ``make scan-shift``, run 07
+   * - lockup latches
+     - 7, one in each of chains 0 to 6
+     - scan stitch report, layout rebuilt from b3e2c75
+
+The pins on the bottom edge, from the routed DEF of that layout, are centred
+0.096 um above the die's lower edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - 11.676
+     - 9.756
+   * - 1
+     - 58.956
+     - 57.996
+   * - 2
+     - 115.932
+     - 117.852
+   * - 3
+     - 137.052
+     - 136.092
+   * - 4
+     - 178.668
+     - 179.628
+   * - 5
+     - 199.788
+     - 197.868
+   * - 6
+     - 256.764
+     - 257.724
+   * - 7
+     - 304.188
+     - 306.108
+
+``test_mode`` is at x = 135.132 um and ``scan_en`` at x = 180.588 um.
+
+Supply
+======
+
+The supply pins are the M9 straps of the block's mesh, 1.8 um wide and 25 um
+apart for each net, 12 for VDD and 13 for VSS (floorplan document, section
+Power grid). The straps of the left leg run the full height of the L and
+those under the notch stop short of its lower edge.
+
+The drop figure assumes chip bumps 50 um apart on each rail, landing on
+every other M9 strap of their net with the VSS bumps 25 um along the strap
+from the VDD ones. These feed points are written from the final DEF into the
+sign-off configuration's bump list, and runs 06 and 07 used them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Feed points
+     - x (um)
+     - y (um)
+   * - VDD
+     - 20
+     - 19.23, 69.23, 119.23, 169.23 (up to y = 175) and 219.23, 269.23 (up to y = 75)
+     - 25, then every 50
+   * - VSS
+     - 22
+     - 6.73, 56.73, 106.73, 156.73 (up to y = 200) and 206.73, 256.73, 306.73 (up to y = 100)
+     - 50, then every 50
+
+A chip with fewer bumps over the block, or bumps off these straps, has to
+run the drop analysis again with its own feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - power at TT with the workload's activity, the SRAM allowances included
+     - 66.0 mW
+     - sign-off power, run 07
+   * - static IR drop, VDD / VSS, limit 3% per rail
+     - 2.41% / 2.05%
+     - sign-off ir, run 07
+
+Both are estimates, because they rest on the typical-only SRAM views.
+Sign-off adds 1.5 mW for each block-sum SRAM and 1.0 mW for each delay-line
+SRAM to the power that those views give (specification, section
+Floorplan).
+
+Spare cells
+===========
+
+The block carries 23 clusters of spare cells for metal-only changes, 230
+cells in all (floorplan document, section Spare cells). Each cluster has
+two NAND2, two NOR2, an INV, an AO22 (a multiplexer with the inverter), an
+XOR2 and a BUF gate, a scan flop on ``clk`` and a tie cell that holds every
+input low. There is one cluster in each correlator group, in the front end
+and at the register port, and five along the FFT with one each in the
+rotation and the peak search. Their instance names start with ``spare_``,
+and the gates are dont_touch. A patch needs only metal changes to use them,
+and the spare flops already hang on the ``clk`` tree.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed design into
+``build/acq_engine/views/``, and three read-back checks load the abstract,
+the constraints and the timing models again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Read-back check
+   * - ``acq_engine.gds``
+     - layout, standard cells merged, SRAMs as empty cells
+     -
+   * - ``acq_engine.lef``
+     - abstract with the L on OVERLAP, pins, and obstructions over the L only
+     - ``make check-abstract``
+   * - ``acq_engine.v``
+     - routed netlist, scan chains and lockup latches included
+     -
+   * - ``acq_engine.spef``
+     - parasitics of the router's extraction
+     -
+   * - ``acq_engine.func.sdc``, ``acq_engine.shift.sdc``
+     - the block's constraints for each mode, every value resolved and the port delays referred to a named register clock pin
+     - ``make check-sdc-views``
+   * - ``acq_engine_ss.lib``, ``acq_engine_ff.lib``
+     - timing models at SS and FF, from the functional constraints less the input drivers
+     - ``make check-liberty-views``
+   * - ``acq_engine.pins.csv``
+     - pin order, every pin's position
+     -
+
+The routed netlist was proved equivalent to the RTL (``make equiv``, run 07).
+
+The SDC views read in any SDC reader without other files. Port delays keep
+``-reference_pin`` with the register that ``at_mean_arrival`` picks at both
+corners, so each timer measures that pin's arrival itself. A reader that
+drops ``-reference_pin`` times the ports from the clock pin, early by the
+insertion delay (263 ps at SS). ``make check-sdc-views`` requires the worst setup and hold
+slack of each port group under a view to lie within 1 ps of the project's
+own constraints, in sta at SS and FF. The remaining difference (up to
+0.62 ps) comes from the register that a single-corner session picks.
+
+``make check-liberty-views`` times the models and the routed design in sta
+at SS and FF. No arc of a model is optimistic by more than 2 ps. Some 38
+arcs are pessimistic by more than 2 ps, up to 29.6 ps (setup of
+``s_axis_tvalid`` at SS). On the layout before the spare cells we traced
+the ``reg_wdata`` and ``s_axis_tready`` ones to the router's timer, which
+writes the models and times two complex gates (AO332x1, AO32x1) faster than
+sta. For the ``s_axis_tvalid`` setup, ``reg_req`` and ``reg_we`` setup and
+``reg_wdata[0]`` hold arcs no cause was found. The report lists every such
+arc.
+
+Not checked, or estimated
+=========================
+
+* The SRAM Liberty views are typical only. The models time the SRAMs from
+  them with 10% derates on their own delays each way, and power and drop
+  rest on them.
+* The GDS has no layout for the SRAMs. All three macros (fakeram_256x128
+  and the delay lines' fakeregfile_128x64 and fakeregfile_64x64) are empty
+  cells, and they were black boxes in DRC and LVS. The chip's merge must
+  supply their layout.
+* DRC in run 07 covered 141 of the die's 704 windows of 10 um, which the
+  sign-off command samples on large dies. Markers in 13 rules that the
+  kit's stock blocks also break (119,826 of them) were not judged. The
+  chip's DRC should cover the whole block.
+* The kit has no antenna rules, so antenna was not checked.
+* The Liberty models carry no arc between ``clk`` and ``reg_clk``. Every
+  crossing is inside the block, synchronized and bounded to one core
+  period in the functional constraints, and was signed off there, so the
+  chip needs no exception for it.
