@@ -512,17 +512,18 @@ drops ``-reference_pin`` times the ports from the clock pin, early by the
 insertion delay (263 ps at SS). ``make check-sdc-views`` requires the worst setup and hold
 slack of each port group under a view to lie within 1 ps of the project's
 own constraints, in sta at SS and FF. The remaining difference (up to
-0.62 ps) comes from the register that a single-corner session picks.
+0.53 ps in run 08) comes from the register that a single-corner session
+picks.
 
 ``make check-liberty-views`` times the models and the routed design in sta
-at SS and FF. No arc of a model is optimistic by more than 2 ps. Some 38
-arcs are pessimistic by more than 2 ps, up to 29.6 ps (setup of
-``s_axis_tvalid`` at SS). On the layout before the spare cells we traced
-the ``reg_wdata`` and ``s_axis_tready`` ones to the router's timer, which
-writes the models and times two complex gates (AO332x1, AO32x1) faster than
-sta. For the ``s_axis_tvalid`` setup, ``reg_req`` and ``reg_we`` setup and
-``reg_wdata[0]`` hold arcs no cause was found. The report lists every such
-arc.
+at SS and FF. No arc of a model is optimistic by more than 2 ps. In run 08,
+40 arcs are pessimistic by more than 2 ps, up to 22.2 ps (setup of
+``s_axis_tvalid`` at SS), on ``s_axis_tvalid``, ``s_axis_tready``, eight
+``reg_wdata`` bits, ``reg_req``, ``reg_we`` and ``reg_addr[2]``. On the
+layout before the spare cells we traced the ``reg_wdata`` and
+``s_axis_tready`` ones to the router's timer, which writes the models and
+times two complex gates (AO332x1, AO32x1) faster than sta. For the others
+no cause was found. The check's report lists every such arc.
 
 Not checked, or estimated
 =========================

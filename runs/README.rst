@@ -101,3 +101,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 33,741
      - trial: tie nets named like their cells failed nine checks; all pass after the rename
+   * - `08 <08-release.rst>`_
+     - 1c8eb75
+     - GDS from a fresh clone, whole sign-off, release run, views
+     - +19.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 33,741
+     - SIGNOFF PASS (30 checks) in make signoff and with --release; recorded; release 1.0

@@ -1,15 +1,15 @@
 name,figure,value
 acq_engine,bench_pass_overhead_cycles,29076
-acq_engine,cell_area_um2,13575.4
+acq_engine,cell_area_um2,13562.5
 acq_engine,core_area_um2,65396
 acq_engine,die_area_um2,66528.5
 acq_engine,excepted_endpoints,622
 acq_engine,exceptions,7
-acq_engine,hold_slack_ns,0.008812
+acq_engine,hold_slack_ns,0.00858
 acq_engine,max_delays_ns,0.68
 acq_engine,period_ns,0.68
-acq_engine,power_mw,66.1603
-acq_engine,setup_slack_ns,0.021179
+acq_engine,power_mw,66.0204
+acq_engine,setup_slack_ns,0.019016
 acq_engine,synth_cells,83900
 acq_engine,timed_endpoints,80788
-acq_engine,wire_length_um,431595
+acq_engine,wire_length_um,424823
