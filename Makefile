@@ -13,6 +13,7 @@ include tools/checks.mk
 include tools/views_timing.mk
 include tools/views_abstract.mk
 include tools/report_classes.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/acq_engine.toml
 
@@ -21,13 +22,24 @@ SIGNOFF_CONFIG := signoff/acq_engine.toml
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Whole sign-off from a clean checkout: the layout to GDS, our own checks on
-# the routed design, then every check of the sign-off command
-.PHONY: signoff
+# Whole sign-off from a clean checkout: release 1.0's layout to GDS and our
+# own checks on it, then the 1.1 ECO on that database with the same checks,
+# and every check of the sign-off command for both. The two sign-off runs go
+# side by side.
+.PHONY: signoff signoff-base signoff-revision
 signoff: final
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
 	$(MAKE) reset-x-netlist RESET_NETLIST=build/checks/netlist/layout_6_final.v
+	$(MAKE) -j 2 signoff-base signoff-revision
+
+signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/acq_engine
+
+signoff-revision:
+	$(MAKE) eco-synth
+	$(MAKE) eco
+	$(MAKE) eco-checks
+	$(MAKE) signoff-eco
 
 # Sign-off of the routed layout's placement, SRAMs, supplies and wiring
 .PHONY: layout-checks

@@ -68,6 +68,14 @@ proc cluster_places { places clusters } {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+
+# The register port's spare flop
+# Release 1.0 has it on clk like every other spare flop, so a register-port
+# change that needs a register finds none on reg_clk there. A new full layout
+# sets SPARE_PORT_CLOCK to reg_clk; the default keeps release 1.0's database
+# as it was built.
+set port_clock [expr { [info exists ::env(SPARE_PORT_CLOCK)] ? $::env(SPARE_PORT_CLOCK) : "clk" }]
+set port_clock_net [[$block findBTerm $port_clock] getNet]
 set front_end [$block findRegion front_end]
 set total_cells 0
 set total_clusters 0
@@ -95,7 +103,7 @@ foreach { unit pattern } $units {
           continue
         }
         if { [$mterm getName] eq "CLK" } {
-          [$inst findITerm CLK] connect $clock_net
+          [$inst findITerm CLK] connect [expr { $unit eq "register_port" ? $port_clock_net : $clock_net }]
         } else {
           [$inst findITerm [$mterm getName]] connect $tie_net
         }

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Layout picture of a placed or routed DEF: cells coloured by unit, SRAMs, spare cells and the outline.
 
-usage: layout_picture.py DESIGN.def OUT.png [pixels per um]
+usage: layout_picture.py DESIGN.def OUT.png [pixels per um] [--used=SPARE,SPARE,...]
+
+Spare cells named under --used (those an ECO connected) get red rings.
 """
 import re
 import struct
@@ -23,6 +25,7 @@ UNIT_COLOURS = [
 ]
 OTHER = (190, 190, 190)
 SPARE = (0, 0, 0)
+USED_SPARE = (230, 0, 0)
 SRAM = (40, 40, 40)
 BACKGROUND = (255, 255, 255)
 OUTSIDE = (225, 225, 235)
@@ -64,8 +67,15 @@ def write_png(path, image):
 
 
 def main():
-    def_path, png_path = sys.argv[1], sys.argv[2]
-    scale = float(sys.argv[3]) if len(sys.argv) > 3 else 2.0
+    used = set()
+    arguments = []
+    for argument in sys.argv[1:]:
+        if argument.startswith("--used="):
+            used.update(name for name in argument[len("--used="):].split(",") if name)
+        else:
+            arguments.append(argument)
+    def_path, png_path = arguments[0], arguments[1]
+    scale = float(arguments[2]) if len(arguments) > 2 else 2.0
     outline, cells = read_def(def_path)
     width = max(x for x, _ in outline)
     height = max(y for _, y in outline)
@@ -81,7 +91,8 @@ def main():
     spares = []
     for name, master, x, y, orient in cells:
         if name.startswith("spare_"):
-            spares.append((x, y))
+            spares.append((x, y, name in used))
+            used.discard(name)
             continue
         if master in SRAM_SIZES:
             w, h = SRAM_SIZES[master]
@@ -95,13 +106,18 @@ def main():
         if 0 <= row < rows and 0 <= column < columns:
             image[row, column] = colour
 
-    # Spare cells as black rings, drawn last so they stay visible
-    for x, y in spares:
+    if used:
+        sys.exit(f"layout picture: no spare cell named {', '.join(sorted(used))}")
+
+    # Spare cells as rings, drawn last so they stay visible, the used ones
+    # larger and on top
+    for x, y, in_use in sorted(spares, key=lambda spare: spare[2]):
         row, column = rows - 1 - int((y + 0.135) * scale), int((x + 0.1) * scale)
-        for dr in range(-4, 5):
-            for dc in range(-4, 5):
-                if max(abs(dr), abs(dc)) >= 3 and 0 <= row + dr < rows and 0 <= column + dc < columns:
-                    image[row + dr, column + dc] = SPARE
+        reach = 7 if in_use else 4
+        for dr in range(-reach, reach + 1):
+            for dc in range(-reach, reach + 1):
+                if max(abs(dr), abs(dc)) >= reach - 1 and 0 <= row + dr < rows and 0 <= column + dc < columns:
+                    image[row + dr, column + dc] = USED_SPARE if in_use else SPARE
     write_png(png_path, image)
 
 
