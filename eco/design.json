@@ -71,10 +71,7 @@
       "+test=registers +seed=8",
       "+test=test_mode +seed=10",
       "+test=gap_cost +seed=11",
-      "+test=irq_abort +seed=12",
-      "+test=irq_not_started +seed=13",
-      "+test=irq_clear +seed=14",
-      "+test=info_after_reset +seed=15"
+      "+test=irq_revision +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

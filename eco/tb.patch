@@ -24,37 +24,36 @@
     * - all registered outputs
       - change only at an edge of their clock outside test mode, and are never unknown
  
-+In the four runs of revision 1.1 (``irq_abort`` to ``info_after_reset``)
++In the four tests of revision 1.1 (``irq_abort`` to ``info_after_reset``)
 +the bench also checks ``reg_irq`` in the cycle of every STATUS read. Both
 +``reg_irq`` and ``reg_rdata`` are registered from the same flags, so there
 +``reg_irq`` must be high exactly when IRQ_ENABLE is set and the read shows
-+DONE, NOT_STARTED or ABORTED. The runs count these reads and fail if none
++DONE, NOT_STARTED or ABORTED. The tests count these reads and fail if none
 +was checked with ``reg_irq`` high or none with it low.
 +
  The stream source never withdraws a beat that it has offered, so it follows
  AXI4-Stream. It can insert random gaps, runs of gaps, and gaps at block ends
  and before the last beat of a pass, or hold TVALID high with filler beats
-@@ -116,7 +133,7 @@
+@@ -116,7 +133,9 @@
  ====
  
  Each run is a plusargs string. They are listed in ``design.json`` in this
 -order:
-+order, and revision 1.1 (``eco/design.json``) adds the last four:
++order, and revision 1.1 (``eco/design.json``) adds the last one. The run
++list holds twelve runs at most, so ``irq_revision`` runs the four tests of
++revision 1.1 one after the other; each can also run alone by its own name.
  
  .. code-block:: text
  
-@@ -131,6 +148,10 @@
+@@ -131,6 +150,7 @@
     +test=registers +seed=8
     +test=test_mode +seed=10
     +test=gap_cost +seed=11
-+   +test=irq_abort +seed=12
-+   +test=irq_not_started +seed=13
-+   +test=irq_clear +seed=14
-+   +test=info_after_reset +seed=15
++   +test=irq_revision +seed=12
  
  .. list-table::
     :header-rows: 1
-@@ -171,6 +192,18 @@
+@@ -171,6 +191,18 @@
     * - ``gap_cost``
       - Each missing beat costs exactly one core cycle, shown cycle for cycle, with the clocks locked (`How a pass is checked`_). Up to nine passes (nine with seed 11), each bit-exact against the model. The start crossing must take the same number of cycles in every pass. Passes without gaps, of 8 blocks and then of 9 to 14 (each block moves the last beat one cycle against the port edges, since 1,023 is one more than a multiple of seven, and after the last beat the engine does the same work for any number of blocks), pin the drain, the core cycles from the last beat to ``reg_irq`` that a port edge at the right place would give, to one value (28,997 at 112 correlators). Then 8-block passes with single gaps, runs of 2 to 31 gaps, gaps on both sides of every block boundary and after the first beat of each block, and gaps before the last three beats each get a trim (a run of 0 to 6 gaps in mid-block) that puts a port edge exactly one drain after their last beat. ``reg_irq`` must rise at that edge: one more core cycle anywhere moves it a port cycle later. A last pass with all of these gaps puts the edge six cycles later, where one cycle less moves it a port cycle earlier. Each pass prints ``gap_cost LABEL: ... drain N, overhead N``.
       - R2, R16
@@ -73,12 +72,12 @@
  
  R6, R8 and R10 are closed by sign-off timing, the scan simulation, the reach
  script and the placed run, not by the bench.
-@@ -180,7 +213,9 @@
+@@ -180,7 +212,9 @@
  model, on a machine shared with other jobs. The 256-block and ``core_reset``
  runs take more than half of that. The nine runs before the ``test_mode`` run
  took about 24 seconds at 128 correlators. The ``gap_cost`` run adds about
 -4 seconds.
-+4 seconds. Of the four runs of revision 1.1, ``irq_clear`` (four passes and
++4 seconds. Of the four tests of revision 1.1, ``irq_clear`` (four passes and
 +five aborts) takes about 12 seconds alone, ``irq_abort`` 5, ``irq_not_started``
 +2 and ``info_after_reset`` under one.
  
@@ -196,7 +195,7 @@
      expect_results(zero_result(), "results after writes");
      write_register(ADDR_STATUS, 32'hFFFFFFFF);
      expect_status(STATUS_CORE_READY, "STATUS after writing ones");
-@@ -1530,6 +1581,405 @@
+@@ -1530,6 +1581,419 @@
      if (reg_irq !== value) fail($sformatf("%s: reg_irq is %b one cycle after the write", what, reg_irq));
    endtask
  
@@ -599,10 +598,24 @@
 +    if (info_checks != 10) fail($sformatf("%0d of 10 INFO reads after a reset checked", info_checks));
 +  endtask
 +
++  // The four checks of revision 1.1 in one run, since the run list holds
++  // twelve runs at most. Each leaves the flags clear, and each counts its
++  // own STATUS reads.
++  task automatic test_irq_revision();
++    test_irq_abort();
++    irq_reads_high = 0;
++    irq_reads_low = 0;
++    test_irq_not_started();
++    irq_reads_high = 0;
++    irq_reads_low = 0;
++    test_irq_clear();
++    test_info_after_reset();
++  endtask
++
    // Main
  
    initial begin : main
-@@ -1551,10 +2001,12 @@
+@@ -1551,10 +2015,12 @@
      port_access(1'b0, ADDR_INFO, 32'b0, info, latency);
      normal_latency = latency;
      num_correlators = int'(info[7:0]);
@@ -616,7 +629,7 @@
      model = new(num_correlators);
      shadow = default_config();
      wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 500, "CORE_READY after reset");
-@@ -1573,6 +2025,10 @@
+@@ -1573,6 +2039,11 @@
        "start_window": watchdog_cycles = 420000;
        "test_mode":    watchdog_cycles = 120000;
        "gap_cost":     watchdog_cycles = 560000;
@@ -624,10 +637,11 @@
 +      "irq_not_started": watchdog_cycles = 150000;
 +      "irq_clear":    watchdog_cycles = 400000;
 +      "info_after_reset": watchdog_cycles = 60000;
++      "irq_revision": watchdog_cycles = 810000;
        default:        watchdog_cycles = 180000;
      endcase
      watchdog_ns = watchdog_cycles * clock_period_ns;
-@@ -1588,6 +2044,10 @@
+@@ -1588,6 +2059,11 @@
        "registers":    test_registers();
        "test_mode":    test_test_mode();
        "gap_cost":     test_gap_cost();
@@ -635,6 +649,7 @@
 +      "irq_not_started": test_irq_not_started();
 +      "irq_clear":    test_irq_clear();
 +      "info_after_reset": test_info_after_reset();
++      "irq_revision": test_irq_revision();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
