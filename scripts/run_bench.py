@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run every bench run of design.json side by side and count the passes."""
+"""Run every bench run of a design file (design.json by default) side by side and count the passes."""
 import json
 import pathlib
 import subprocess
@@ -8,7 +8,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 binary, log_dir = sys.argv[1], pathlib.Path(sys.argv[2])
 log_dir.mkdir(parents=True, exist_ok=True)
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[3] if len(sys.argv) > 3 else "design.json"))
 period = design["clocks"][0]["period_ns"]
 runs = design["bench"]["plusargs"]
 
