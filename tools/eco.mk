@@ -24,6 +24,11 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_ORIGINALS) FORCE
 	@if cmp -s $(ECO_DIR)/next/src/stamp $@; then rm -rf $(ECO_DIR)/next; \
 	 else rm -rf $(ECO_SRC) && mv $(ECO_DIR)/next/src $(ECO_SRC) && rm -rf $(ECO_DIR)/next; echo "patched sources in $(ECO_SRC)"; fi
 
+# Every bench run of the revision on the patched copy, side by side
+.PHONY: eco-sim
+eco-sim: eco-sources
+	$(MAKE) --no-print-directory sim SIM_DESIGN=eco/design.json SIM_DIR=$(ECO_DIR)/sim
+
 # Synthesis of the patched RTL, for the equivalence proofs
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
