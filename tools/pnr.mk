@@ -75,8 +75,16 @@ final: finish
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_FINAL)/acq_engine.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/acq_engine.v
 
-# Hand-off views of the routed design
-VIEWS := build/acq_engine/views
+# Hand-off views of a release's routed design, each release in a folder of
+# its own: make views RELEASE=1.0. Release 1.1 is the metal-only ECO of 1.0.
+RELEASE ?= 1.1
+RELEASE_VARIANTS := 1.0:base 1.1:eco
+VIEW_VARIANT := $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_VARIANTS)))
+ifeq ($(VIEW_VARIANT),)
+$(error RELEASE=$(RELEASE) is none of the releases $(foreach entry,$(RELEASE_VARIANTS),$(firstword $(subst :, ,$(entry)))))
+endif
+VIEW_RESULTS := $(LAYOUT_WORK)/results/asap7/acq_engine/$(VIEW_VARIANT)
+VIEWS := build/acq_engine/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS)/work
 VIEW_LIBERTY := $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine_ff.lib
 VIEW_FILES := $(addprefix $(VIEWS)/acq_engine.,gds lef v spef func.sdc shift.sdc) $(VIEW_LIBERTY)
@@ -100,9 +108,20 @@ views: $(VIEW_FILES)
 	  || { tail $(VIEWS_WORK)/lef.check.log; exit 1; }
 	@tail -1 $(VIEWS_WORK)/lef.check.log
 
-$(addprefix $(VIEWS)/acq_engine.,gds v spef): $(VIEWS)/acq_engine.%: $(LAYOUT_RESULTS)/6_final.%
+# The views only read a release's routed database and never run its layout,
+# so a missing database stops them. The views follow the database through a
+# stamp of its files' sizes and dates.
+RELEASE_DATABASE := $(addprefix $(VIEW_RESULTS)/6_final.,odb spef v gds)
+RELEASE_STAMP := $(VIEWS_WORK)/database.stamp
+$(RELEASE_STAMP): FORCE
+	@for file in $(RELEASE_DATABASE); do \
+	  [ -f $$file ] || { echo "release $(RELEASE): no routed database $$file (flow variant $(VIEW_VARIANT) not finished)" >&2; exit 1; }; \
+	done
 	@mkdir -p $(@D)
-	cp $< $@
+	@stat -c '%n %s %Y' $(RELEASE_DATABASE) | cmp -s - $@ || stat -c '%n %s %Y' $(RELEASE_DATABASE) > $@
+
+$(addprefix $(VIEWS)/acq_engine.,gds v spef): $(VIEWS)/acq_engine.%: $(RELEASE_STAMP)
+	cp $(VIEW_RESULTS)/6_final.$* $@
 
 # The SDC views are written with every value resolved (views_timing.mk).
 
@@ -117,12 +136,28 @@ $(VIEWS_WORK)/acq_engine.func.sdc: constraints/acq_engine.func.sdc
 # writer's own full-box one kept as acq_engine.box.lef) and the port list
 # that the checks compare against.
 VIEW_SESSION = $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl VIEW_CORNER=$(VIEW_CORNER) \
+    VIEW_ODB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
     VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_SDC=$(CURDIR)/$(VIEWS_WORK)/acq_engine.func.sdc \
-    VIEW_PORTS=$(CURDIR)/$(VIEWS_WORK)/acq_engine.ports \
+    VIEW_TIMER=$(CURDIR)/$(VIEWS_WORK)/timer.tcl VIEW_PORTS=$(CURDIR)/$(VIEWS_WORK)/acq_engine.ports \
     LOG_DIR=$(CURDIR)/$(VIEWS_WORK) RUN_LOG_NAME_STEM=write_views_$(VIEW_CORNER) > /dev/null \
     || { tail $(VIEWS_WORK)/write_views_$(VIEW_CORNER).log; exit 1; }
-VIEW_INPUTS := $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-    $(VIEWS_WORK)/acq_engine.func.sdc scripts/write_views.tcl
+VIEW_INPUTS := $(RELEASE_STAMP) $(VIEWS_WORK)/acq_engine.func.sdc $(VIEWS_WORK)/timer.tcl \
+    scripts/write_views.tcl
+
+# laypnr times the inputs of a gate that carry one signal (an AO332x1 with
+# B2 and B3 on one net) as switching together, and the sign-off timer one by
+# one. With joint inputs the models were up to 22 ps off sta on such paths,
+# so they are written the sign-off way.
+VIEW_TIMER_SETTINGS := set_joint_inputs 0
+$(VIEWS_WORK)/timer.tcl: FORCE
+	@mkdir -p $(@D)
+	@echo '$(VIEW_TIMER_SETTINGS)' | cmp -s - $@ || echo '$(VIEW_TIMER_SETTINGS)' > $@
+
+# write_timing_model also takes a gate input on an output port's net for one
+# that may switch at any time, and slows the gate for it. s_axis_tready and
+# reg_ack are read inside the block too, so the setup of s_axis_tvalid,
+# reg_req and reg_we stays up to 22 ps pessimistic. We found no setting that
+# turns this off.
 
 $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.box.lef $(VIEWS_WORK)/acq_engine.ports: VIEW_CORNER = slow
 $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine.lef $(VIEWS_WORK)/acq_engine.box.lef $(VIEWS_WORK)/acq_engine.ports &: $(VIEW_INPUTS)

@@ -1,7 +1,11 @@
 # Pin order and abstract read-back of the hand-off views, included by the top Makefile after checks.mk
 
-# Pin order along the die edges
-$(VIEWS)/acq_engine.pins.csv: $(LAYOUT_RESULTS)/6_final.def scripts/write_pin_order.py
+# Pin order along the die edges, from a DEF of the release's own database
+$(VIEWS_WORK)/acq_engine.def: $(RELEASE_STAMP)
+	echo "read_db $(VIEW_RESULTS)/6_final.odb; write_def $@" > $(VIEWS_WORK)/write_def.tcl
+	laypnr -exit $(VIEWS_WORK)/write_def.tcl > $(VIEWS_WORK)/write_def.log 2>&1 || { tail $(VIEWS_WORK)/write_def.log; exit 1; }
+
+$(VIEWS)/acq_engine.pins.csv: $(VIEWS_WORK)/acq_engine.def scripts/write_pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/write_pin_order.py $< $@
 

@@ -2,7 +2,7 @@
 # against the layout, included by the top Makefile after checks.mk
 
 TIMING_THREADS ?= 4
-VIEW_CHECKS := build/checks/views
+VIEW_CHECKS := build/checks/views/$(RELEASE)
 
 # Liberty files of a corner as the flow resolves them, the SRAMs included
 FLOW_LIBRARIES = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -13,15 +13,16 @@ FAST_LIBS = $(call FLOW_LIBRARIES,BC_NLDM_LIB_FILES)
 # SDC views
 # The project's constraints, read on the routed design with both corners
 # loaded and written out with every value resolved.
-$(VIEWS)/acq_engine.%.sdc: constraints/acq_engine.%.sdc scripts/write_sdc_view.tcl \
-    $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.spef
-	@mkdir -p $(VIEWS_WORK)
+$(VIEWS)/acq_engine.%.sdc: constraints/acq_engine.%.sdc scripts/write_sdc_view.tcl $(RELEASE_STAMP)
 	VIEW_SLOW_LIBS="$(SLOW_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS)" \
-	  VIEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  VIEW_NETLIST=$(VIEW_RESULTS)/6_final.v VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
 	  VIEW_CONSTRAINTS=$< VIEW_SDC=$@ \
 	  sta -threads $(TIMING_THREADS) -no_splash -exit scripts/write_sdc_view.tcl \
 	  > $(VIEWS_WORK)/sdc_view_$*.log 2>&1 || { tail $(VIEWS_WORK)/sdc_view_$*.log; exit 1; }
 	@tail -1 $(VIEWS_WORK)/sdc_view_$*.log
+
+.PHONY: sdc-views
+sdc-views: $(VIEWS)/acq_engine.func.sdc $(VIEWS)/acq_engine.shift.sdc
 
 # SDC view check
 # Worst slack by port group of the hand-off netlist and SPEF, under a mode's
