@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
 .PHONY: all
-all: final check-floorplan check-flow picture views
+all: final check-floorplan check-flow picture eco views
 
 include tools/synth.mk
 include tools/pnr.mk

@@ -5,14 +5,16 @@ set library_list [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corn
 foreach file [concat $::env($library_list) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
 
 # Functional constraints, less the input drivers
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 # Timing model
+# The router's own timer settings for the models come from its make include.
+source $::env(VIEW_TIMER)
 set views $::env(VIEW_DIR)
 write_timing_model -library_name acq_engine_$suffix $views/acq_engine_$suffix.lib
 
