@@ -159,3 +159,18 @@ status of each run is in the README and in runs/.
        end and before the last beat, all bit-exact, with the drain at 28,997
        cycles in every pass. The fault ``tests/faults/block_end_gap.patch``
        (sign-off faults) fails it.
+   * - R17
+     - From a reading of the released design: firmware that writes START with
+       IRQ_ENABLE and sleeps on ``reg_irq`` never wakes when a core reset
+       aborts the pass (ABORTED) or the core drops the start (NOT_STARTED),
+       because ``reg_irq`` was DONE AND IRQ_ENABLE only.
+     - medium
+     - Revision 1.1: ``reg_irq`` is (DONE OR ABORTED OR NOT_STARTED) AND
+       IRQ_ENABLE, and INFO[11:8] gives the revision so that firmware can
+       tell the rules apart. Made as a metal-only ECO of the release 1.0
+       layout with four spare gates of the register port.
+     - ``irq_abort``, ``irq_not_started``, ``irq_clear`` and
+       ``info_after_reset`` runs of the revision 1.1 bench; the faults
+       ``tests/faults/eco_rtl_without_not_started.patch`` (bench) and
+       ``tests/faults/eco_irq_without_not_started.patch`` (equiv) of the
+       revision's sign-off configuration.

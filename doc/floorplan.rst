@@ -165,6 +165,20 @@ others, and it stays out of the scan chains. The layout pictures show each
 spare cell as a black ring. The stage is ``layout/spares.tcl``, which runs
 after the scan chains are stitched.
 
+The register port runs on ``reg_clk``, but in release 1.0 its cluster's
+spare flop is clocked by ``clk`` like the others. A register-port change
+that needs a register therefore finds none on its own clock in 1.0, and a
+metal-only change of 1.0 cannot give it one, because both clock trees were
+built and balanced with that flop on ``clk``. The stage now takes
+``SPARE_PORT_CLOCK`` for the register port's flop. Its default, ``clk``,
+keeps the database of release 1.0 as it was built, and the next full layout
+sets it to ``reg_clk``.
+
+Revision 1.1 used four of the ten cells of the register port's cluster (two
+NAND2, one NOR2 and the AO22) for the new interrupt and INFO logic. No
+cell moved, and the rest of the cluster and the other 22 clusters are still
+free.
+
 Scan
 ====
 

@@ -5,7 +5,9 @@ Conger-ACQ acquisition engine ports
 The engine has three interfaces: the sample stream from the capture memory on
 the core clock, the register port on its own clock, and the scan and test
 pins. Formats and the pass itself are in the specification
-(doc/specification.rst).
+(doc/specification.rst). Releases 1.0 and 1.1 have the same ports and
+registers. They differ only in the revision field of INFO and in the flags
+that raise ``reg_irq`` (see `Interrupt`_).
 
 Ports
 =====
@@ -154,8 +156,8 @@ Register map
    * - 0x00
      - INFO
      - R
-     - NUM_CORRELATORS
-     - 7:0 number of correlators
+     - NUM_CORRELATORS, REVISION
+     - 7:0 number of correlators, 11:8 REVISION (0 in release 1.0, 1 in release 1.1)
    * - 0x04
      - CONTROL
      - R/W
@@ -245,7 +247,7 @@ Register map
 Unused bits read as zero. The configuration registers are 0x0C to 0x34.
 
 STATUS bits marked W1C are sticky and are cleared by writing 1 to them.
-``reg_irq`` is DONE AND IRQ_ENABLE, registered.
+The flags that raise ``reg_irq`` are given under `Interrupt`_.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +329,29 @@ Where requests meet
 Interrupt
 =========
 
-``reg_irq`` rises in the cycle after DONE is set with IRQ_ENABLE at 1, and
-falls in the cycle after DONE or IRQ_ENABLE is cleared.
+``reg_irq`` is registered on ``reg_clk`` from the STATUS flags and
+IRQ_ENABLE. The flags that count depend on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``reg_irq``, registered
+   * - 1.0
+     - DONE AND IRQ_ENABLE
+   * - 1.1
+     - (DONE OR ABORTED OR NOT_STARTED) AND IRQ_ENABLE
+
+``reg_irq`` rises in the cycle after one of its release's flags is set while
+IRQ_ENABLE is 1, or after IRQ_ENABLE is set while one of those flags is 1.
+It falls in the cycle after the last of those flags is cleared, or after
+IRQ_ENABLE is cleared. START_REFUSED raises it in neither release.
+
+In release 1.1 a core reset that ends a pass, or a start that the core
+drops, therefore interrupts like a completed pass. In release 1.0 these
+show only in STATUS, so firmware that sleeps on ``reg_irq`` after START
+reads the REVISION field of INFO first to know whether an abort will wake
+it.
 
 Scan and test
 =============

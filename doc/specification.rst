@@ -20,7 +20,8 @@ integrate coherently over up to 256 blocks (256 ms). The FFT then resolves
 The block is one flat level, ``acq_engine``, on ASAP7 at 1.47 GHz. Ports,
 registers and the order of requests are in the interface specification
 (doc/interface.rst). This document gives the function, formats, timing and
-the physical plan.
+the physical plan. It holds for release 1.0 and revision 1.1, which differ
+only in the register port (see `Revisions`_).
 
 Units and sizes
 ===============
@@ -625,3 +626,21 @@ are the stall from its registers to the farthest group's clock gates (about
 300 um), the broadcast root to the leaves, the tap chain hop between the two
 SRAM rows, and the 128-bit write data into each SRAM. SLVT cells stay at or
 below 28% of all cells.
+
+Revisions
+=========
+
+Release 1.0 is the first release (commit 1c8eb75). Revision 1.1 changes two
+things in the register port. ABORTED and NOT_STARTED raise ``reg_irq`` as
+DONE does, so firmware that sleeps on the interrupt after START is woken
+when a core reset ends the pass or the core drops the start. In 1.0 it is
+never woken in those cases. INFO also gives the revision in bits 11:8, so
+firmware can tell whether an abort interrupts. The rules of both releases
+are in the interface specification, sections Register map and Interrupt.
+
+Revision 1.1 is made as a metal-only ECO of the routed database of release
+1.0. The new gates are spare cells of the register port's cluster (floorplan
+document, section Spare cells). No cell is added or moved, and only the
+routing layers and their vias change, so 1.1 uses the base layers of 1.0 as
+they are and needs no new base-layer masks. Everything else in this
+specification holds for both.
