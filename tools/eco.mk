@@ -52,6 +52,9 @@ $(ECO_RESULTS)/inputs.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(ECO_INPUTS) | cmp -s - $@ || md5sum $(ECO_INPUTS) > $@
 
+# The final report must write the DEF before the GDS merge reads it. Under
+# make -j the flow's own targets would run side by side, so each flow call
+# runs alone and serially.
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/inputs.md5
 	rm -f $(ECO_RESULTS)/6_*
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -59,7 +62,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/inputs.md5
 	@grep -E '^eco: [0-9]+ (spare|nets)' $(ECO_LOGS)/6_0_eco.log
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail $(ECO_LOGS)/finish.log; exit 1; }
+	$(FLOW) -j1 FLOW_VARIANT=eco do-6_report > $(ECO_LOGS)/finish.log 2>&1 || { tail $(ECO_LOGS)/finish.log; exit 1; }
+	$(FLOW) -j1 FLOW_VARIANT=eco do-gds >> $(ECO_LOGS)/finish.log 2>&1 || { tail $(ECO_LOGS)/finish.log; exit 1; }
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.odb
