@@ -13,3 +13,17 @@ acq_engine,setup_slack_ns,0.019016
 acq_engine,synth_cells,83900
 acq_engine,timed_endpoints,80788
 acq_engine,wire_length_um,424823
+acq_engine-eco,bench_pass_overhead_cycles,29076
+acq_engine-eco,cell_area_um2,13562.5
+acq_engine-eco,core_area_um2,65396
+acq_engine-eco,die_area_um2,66528.5
+acq_engine-eco,excepted_endpoints,622
+acq_engine-eco,exceptions,7
+acq_engine-eco,hold_slack_ns,0.00858
+acq_engine-eco,max_delays_ns,0.68
+acq_engine-eco,period_ns,0.68
+acq_engine-eco,power_mw,66.0205
+acq_engine-eco,setup_slack_ns,0.019013
+acq_engine-eco,synth_cells,83735
+acq_engine-eco,timed_endpoints,80788
+acq_engine-eco,wire_length_um,425016
