@@ -11,11 +11,18 @@ left edge, and the scan pins sit on the bottom edge. These notes are for
 placing the block in the chip. The function, ports and registers are in the
 specification and the interface specification.
 
-Figures come from run 07 (commit e126b08, the first layout with spare
-cells) unless a table names another source. Run 06 (commit aa0f7cb) is the
-layout before the spare cells, and the pins and the grid have not moved
-since. The release run's record says whether a later run gave the same
-figures.
+These notes describe release 1.0. What changes in revision 1.1 is listed
+at the end (`Release 1.1`_).
+
+Figures come from run 08, the release run of 1.0 (commit 1c8eb75, built
+from a fresh clone), unless the text or a table names another run. Run 08
+rebuilt the layout of run 07 (commit e126b08, the first with spare cells)
+and got the same layout, to the hundredth of a picosecond in the flow and
+clock reports. Where only run 07's record lists a figure, we quote it from
+there and say so. Run 06 (commit aa0f7cb) is the layout before the spare
+cells. The pin and grid scripts and the bump list have not changed between
+its record (commit b3e2c75) and the release, so a figure measured on a
+rebuild of b3e2c75 is marked with that source.
 
 Outline
 =======
@@ -44,6 +51,9 @@ block in orientation N.
      - M8 and M9, with the M9 straps as supply pins
 
 The derivation of these sizes is in the floorplan document, section Sizes.
+In run 08 the sign-off command measured a die area of 66,529 um\ :sup:`2`,
+and the abstract of the hand-off views gave the same 315.9 x 210.6 um box
+and the same L (``make check-abstract``).
 
 The notch
 ---------
@@ -51,8 +61,11 @@ The notch
 The notch belongs to the chip. The block has no cell, wire, strap or via in
 it on any layer from M1 to M9, which we checked on the final GDS of the
 layout rebuilt from commit b3e2c75, before the spare cells. The spare cells
-sit inside the core, and ``make check-floorplan`` finds no object in the
-notch in run 07. The capture memory is meant to go there,
+sit inside the core. In run 08 ``make check-floorplan`` found no object in
+the notch and an obstruction over it on every routing layer (7 of 7 items
+passed), and ``make check-abstract`` found none of the block's 201 abstract
+shapes overlapping the stand-in of the capture memory. The capture memory
+is meant to go there,
 abutting the notch's lower edge with its stream pins facing ours (see
 `Pins`_), but any macro, cell or chip route may use the notch.
 
@@ -62,7 +75,7 @@ wide-metal spacing (0.072 um on M4 to M7) away from both notch edges. On the
 same GDS the nearest shape is an M5 wire 0.074 um below the lower edge. The
 supply straps stop 0.3 um short of the edges on M5 to M7 and 1.0 um short on
 M9, and the cells and rails 1.08 um short. A shape of the chip may therefore
-touch the notch edges.
+touch the notch edges. These distances were not measured again in run 08.
 
 The LEF abstract gives the bounding box as its SIZE and the L as a polygon
 on the OVERLAP layer. Its obstructions cover only the L, on every layer that
@@ -105,8 +118,10 @@ Every signal pin is 0.024 um wide and 0.192 um long on M5, or 0.084 um by
 The pin-order file ``acq_engine.pins.csv`` of the hand-off views gives every
 signal pin's position, the register port's included. It names the die edge
 of each pin (``notch_lower``, ``left``, ``bottom``) with its layer and its
-position along that edge, from the edge's west or south end. The floorplan
-document, section Pins, gives the reasons for this placement.
+position along that edge, from the edge's west or south end. In run 08 it
+lists 116 signal pins, 20 on the notch's lower edge, 78 on the left edge and
+18 on the bottom edge. The floorplan document, section Pins, gives the
+reasons for this placement.
 
 Stream pins
 -----------
@@ -118,7 +133,8 @@ edge, and the chip's route closes that gap to the capture memory's pin. The
 positions below are read from the routed DEF of the layout rebuilt from
 commit b3e2c75. The last column is the position that the pin-order file
 gives. The pin script has not changed since run 06, and the pins are fixed
-by it, so run 07 has them in the same places.
+by it, so run 08 has them in the same places. The run 08 record does not
+list the positions.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +236,10 @@ The chip's tree should balance each clock pin of the block against its own
 sinks by the insertion delays below. They are the rising-edge arrivals at the
 register clock pins, from the clock pin, on the extracted routed design,
 midway between the early and late arrivals of the functional constraints.
-The figures come from ``make clock-6_final`` on the layout of run 07. The
-spare flops are among the ``clk`` registers.
+The figures come from ``make clock-6_final`` on the layout of run 07. Run 08
+gave the same clock report to the hundredth of a picosecond, but its record
+does not repeat the figures. The spare flops are among the ``clk``
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +282,7 @@ spare flops are among the ``clk`` registers.
 
 The SRAM clock pins are left out of the table. They hang on the register
 tree behind their clock gates and lie within 8.0 ps (SS) and 9.7 ps (FF)
-of the ``clk`` register mean (same command).
+of the ``clk`` register mean (same command, run 07).
 
 Resets
 ======
@@ -364,10 +382,10 @@ gives the complement of the bit that went in one chain length earlier.
      - Source
    * - chains
      - 8 of 1,911 flops each, all shifting correctly
-     - ``make scan-shift``, run 07
+     - ``make scan-shift``, run 08
    * - lockup latches
      - 7, one in each of chains 0 to 6
-     - scan stitch report, layout rebuilt from b3e2c75
+     - scan stitch report, layout rebuilt from b3e2c75 (not in the run 08 record)
 
 The pins on the bottom edge, from the routed DEF of that layout, are centred
 0.096 um above the die's lower edge:
@@ -416,7 +434,7 @@ those under the notch stop short of its lower edge.
 The drop figure assumes chip bumps 50 um apart on each rail, landing on
 every other M9 strap of their net with the VSS bumps 25 um along the strap
 from the VDD ones. These feed points are written from the final DEF into the
-sign-off configuration's bump list, and runs 06 and 07 used them:
+sign-off configuration's bump list, and runs 06 to 08 used them:
 
 .. list-table::
    :header-rows: 1
@@ -445,10 +463,10 @@ run the drop analysis again with its own feed points.
      - Source
    * - power at TT with the workload's activity, the SRAM allowances included
      - 66.0 mW
-     - sign-off power, run 07
+     - sign-off power, run 08
    * - static IR drop, VDD / VSS, limit 3% per rail
      - 2.41% / 2.05%
-     - sign-off ir, run 07
+     - sign-off ir, run 08
 
 Both are estimates, because they rest on the typical-only SRAM views.
 Sign-off adds 1.5 mW for each block-sum SRAM and 1.0 mW for each delay-line
@@ -459,21 +477,25 @@ Spare cells
 ===========
 
 The block carries 23 clusters of spare cells for metal-only changes, 230
-cells in all (floorplan document, section Spare cells). Each cluster has
-two NAND2, two NOR2, an INV, an AO22 (a multiplexer with the inverter), an
-XOR2 and a BUF gate, a scan flop on ``clk`` and a tie cell that holds every
-input low. There is one cluster in each correlator group, in the front end
-and at the register port, and five along the FFT with one each in the
-rotation and the peak search. Their instance names start with ``spare_``,
-and the gates are dont_touch. A patch needs only metal changes to use them,
-and the spare flops already hang on the ``clk`` tree.
+cells in all in run 08 (floorplan document, section Spare cells). Each
+cluster has two NAND2, two NOR2, an INV, an AO22 (a multiplexer with the
+inverter), an XOR2 and a BUF gate, a scan flop on ``clk`` and a tie cell
+that holds every input low. There is one cluster in each correlator group,
+in the front end and at the register port, and five along the FFT with one
+each in the rotation and the peak search. Their instance names start with
+``spare_``, and the gates are dont_touch. A patch needs only metal changes
+to use them, and the spare flops already hang on the ``clk`` tree. The
+register port's flop is on ``clk`` as well, so that cluster offers no
+register on ``reg_clk``.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed design into
-``build/acq_engine/views/``, and three read-back checks load the abstract,
-the constraints and the timing models again.
+``make views`` writes the views of release 1.1 into
+``build/acq_engine/views/1.1/``, and ``make views RELEASE=1.0`` those of
+release 1.0 into ``views/1.0/``. ``make view-checks`` (with the same
+``RELEASE``) loads the abstract, the constraints and the timing models
+again. The file names are the same for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -503,27 +525,35 @@ the constraints and the timing models again.
      - pin order, every pin's position
      -
 
-The routed netlist was proved equivalent to the RTL (``make equiv``, run 07).
+The routed netlist was proved equivalent to the RTL (``make equiv`` and
+sign-off equiv, run 08).
 
 The SDC views read in any SDC reader without other files. Port delays keep
 ``-reference_pin`` with the register that ``at_mean_arrival`` picks at both
 corners, so each timer measures that pin's arrival itself. A reader that
 drops ``-reference_pin`` times the ports from the clock pin, early by the
-insertion delay (263 ps at SS). ``make check-sdc-views`` requires the worst setup and hold
+insertion delay (263 ps at SS, the ``clk`` mean of run 07 under
+`Clocks`_). ``make check-sdc-views`` requires the worst setup and hold
 slack of each port group under a view to lie within 1 ps of the project's
 own constraints, in sta at SS and FF. The remaining difference (up to
 0.53 ps in run 08) comes from the register that a single-corner session
 picks.
 
 ``make check-liberty-views`` times the models and the routed design in sta
-at SS and FF. No arc of a model is optimistic by more than 2 ps. In run 08,
-40 arcs are pessimistic by more than 2 ps, up to 22.2 ps (setup of
-``s_axis_tvalid`` at SS), on ``s_axis_tvalid``, ``s_axis_tready``, eight
-``reg_wdata`` bits, ``reg_req``, ``reg_we`` and ``reg_addr[2]``. On the
-layout before the spare cells we traced the ``reg_wdata`` and
-``s_axis_tready`` ones to the router's timer, which writes the models and
-times two complex gates (AO332x1, AO32x1) faster than sta. For the others
-no cause was found. The check's report lists every such arc.
+at SS and FF. No arc of a model is optimistic by more than 2 ps. The
+release 1.0 models of run 08 had 40 arcs pessimistic by more than 2 ps.
+Most came from the router's timer, which writes the models and times the
+inputs of a gate that share one net (an AO332x1 with two inputs tied) as
+switching together, where sta takes them one at a time. The models are now
+written with that turned off, and 8 arcs remain pessimistic by more than
+2 ps (run 09, for both releases): the setup of ``s_axis_tvalid`` at SS and
+FF, up to 21.5 ps, and of ``reg_req`` and ``reg_we`` at SS, about 3.2 ps.
+The model writer slows a gate whose other input is on an output port's net
+(``s_axis_tready`` at the gate that every ``s_axis_tvalid`` path passes,
+``reg_ack`` at the one of ``reg_req`` and ``reg_we``), while both timers
+agree within 1 ps on the same paths. The chip therefore sees the stream
+input's setup about 21 ps worse than it is. The check's report lists every
+such arc.
 
 Not checked, or estimated
 =========================
@@ -535,7 +565,7 @@ Not checked, or estimated
   and the delay lines' fakeregfile_128x64 and fakeregfile_64x64) are empty
   cells, and they were black boxes in DRC and LVS. The chip's merge must
   supply their layout.
-* DRC in run 07 covered 141 of the die's 704 windows of 10 um, which the
+* DRC in run 08 covered 141 of the die's 704 windows of 10 um, which the
   sign-off command samples on large dies. Markers in 13 rules that the
   kit's stock blocks also break (119,826 of them) were not judged. The
   chip's DRC should cover the whole block.
@@ -544,3 +574,40 @@ Not checked, or estimated
   crossing is inside the block, synchronized and bounded to one core
   period in the functional constraints, and was signed off there, so the
   chip needs no exception for it.
+
+Release 1.1
+===========
+
+Revision 1.1 is a metal-only ECO of the routed database of release 1.0
+(specification, section Revisions). For the chip it changes two things,
+both in the register port:
+
+* ``reg_irq`` is also raised by ABORTED and NOT_STARTED, so the logic in
+  front of its register changes. Its only arc in the timing models is the
+  clock-to-output from ``reg_clk``, and the register and its path to the
+  pin are those of 1.0.
+* INFO reads the revision in bits 11:8. The new read logic puts two spare
+  gates in front of bit 8 of the read-data register, fed from the read
+  decode of ``reg_req``, ``reg_we`` and ``reg_addr``, so the setup and hold
+  arcs of those inputs can move as well.
+
+The rules of both releases are in the interface specification, sections
+Register map and Interrupt. Firmware tells the releases apart by INFO.
+
+Everything else in these notes holds for 1.1, apart from the measured
+figures. The pins and their positions, the outline and the notch, the
+abstract, the clocks, the constraints and the port budgets, the supply grid
+and the bump feed points are those of 1.0. No cell is added or moved, the
+new gates are four spare cells of the register port's cluster (floorplan
+document, section Spare cells), and only the nets whose pins change are
+routed again. No clock net is among them.
+
+In run 09 the ECO left every figure of these notes as it was in run 08,
+apart from the register port's own paths. Setup stays at +19.0 ps at SS,
+hold at +8.6 ps at FF, power at 66.0 mW and the drop at 2.41% and 2.05%.
+The path from ``reg_addr`` through the two new gates into bit 8 of the
+read data keeps 986 ps of its setup margin on the 5 ns port clock (1,351 ps
+in 1.0), and the clock-to-output of ``reg_irq`` is unchanged (sta on the
+hand-off netlist and SPEF). The sign-off frozen check found no change to
+the base layers, placement, pins, pin order, outline or clock tree, and 20
+nets rerouted, none of them a clock net.
