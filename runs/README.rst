@@ -111,3 +111,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 33,741
      - SIGNOFF PASS (30 checks) in make signoff and with --release; recorded; release 1.0
+   * - `09 <09-release-1.1.rst>`_
+     - 2e4d457
+     - metal-only ECO of run 08's database, own checks, whole sign-off of both configurations, release run, views
+     - +19.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 33,741
+     - SIGNOFF PASS for 1.0 (make signoff, fresh clone) and for 1.1 (--release, and --record); 0 cells added, moved or resized, 20 nets rerouted; release 1.1
