@@ -77,12 +77,13 @@ LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/acq_engine/base
 check-flow: $(LAYOUT_RESULTS)/6_final.odb
 	python3 scripts/check_flow_report.py $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 
-# The same check on reports with one DRC marker, a failing setup path and
-# one track of overflow
+# The same check on reports with one DRC marker, a failing setup path, a
+# slew violation and one track of overflow
 check-flow-fault: $(LAYOUT_RESULTS)/6_final.odb
 	rm -rf build/checks/flow-fault && mkdir -p build/checks/flow-fault
 	cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(LAYOUT_REPORTS)/6_corners.rpt $(LAYOUT_LOGS)/5_1_grt.log build/checks/flow-fault/
 	printf '  violation type: Short\n    srcs: net_a net_b\n' >> build/checks/flow-fault/5_route_drc.rpt
 	sed -i '0,/(MET)/s/ \([0-9.]*\) (MET)/ -\1 (VIOLATED)/' build/checks/flow-fault/6_corners.rpt
+	printf '\nmax slew\n\nPin Limit Slew Slack\nu_regs.pin/A 320.00 417.27 -97.27 (VIOLATED)\n' >> build/checks/flow-fault/6_corners.rpt
 	printf 'Final congestion report:\nTotal 100 90 90.00%%  1 / 0 / 1\n' >> build/checks/flow-fault/5_1_grt.log
 	! python3 scripts/check_flow_report.py build/checks/flow-fault build/checks/flow-fault

@@ -3,10 +3,11 @@
 
 usage: check_flow_report.py REPORTS_DIR LOGS_DIR [signoff/pending]
 
-Fails on a router DRC marker, global-route overflow, or negative setup or
-hold slack in the final report on extracted wires, unless signoff/pending
-lists the item under its key (flow-drc, flow-overflow, flow-setup,
-flow-hold-slow, flow-hold-fast). A report that is missing or that cannot be
+Fails on a router DRC marker, global-route overflow, negative setup or
+hold slack, or a slew, capacitance or fanout violation in the final report
+on extracted wires, unless signoff/pending lists the item under its key
+(flow-drc, flow-overflow, flow-setup, flow-hold-slow, flow-hold-fast,
+flow-electrical). A report that is missing or that cannot be
 read fails as well.
 """
 import pathlib
@@ -44,8 +45,15 @@ results.append(("flow-overflow", overflow == 0, f"{overflow} tracks of overflow 
 corners = read(reports / "6_corners.rpt")
 sections = re.split(r"^==== ", corners, flags=re.M)[1:]
 found = {}
+electrical = 0
 for section in sections:
     title = section.splitlines()[0]
+    # Slew, capacitance and fanout violators follow a corner's paths when
+    # there are any; they are counted apart and kept out of its slack.
+    limits = re.search(r"^max (slew|capacitance|fanout)\b", section, re.M)
+    if limits:
+        electrical += len(re.findall(r"\(VIOLATED\)", section[limits.start():]))
+        section = section[:limits.start()]
     match = re.match(r"(max|min) paths at the (slow|fast) corner", title)
     if not match:
         continue
@@ -58,6 +66,8 @@ for key, side, corner in (("flow-setup", "max", "slow"), ("flow-hold-slow", "min
         sys.exit(f"flow report: FAIL, no {side} paths at the {corner} corner")
     worst = found[(side, corner)]
     results.append((key, worst >= 0.0, f"worst {'setup' if side == 'max' else 'hold'} slack {worst:.2f} ps at the {corner} corner"))
+
+results.append(("flow-electrical", electrical == 0, f"{electrical} slew, capacitance or fanout violations in the final report"))
 
 failed = 0
 for key, ok, text in results:
