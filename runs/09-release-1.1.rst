@@ -216,15 +216,45 @@ checked release 1.0's views from the 1.0 database in the clone: abstract
 check PASS (8 items), SDC views within 1.0 ps, and the same 8 pessimistic
 arcs (up to 21.54 ps), none optimistic.
 
+One make signoff of one commit, both halves
+===========================================
+
+``make signoff`` ran once more, uninterrupted, in a fresh clone of commit
+7faf356 beside an empty ``build/`` (2026-12-21, 00:58 to 02:47 UTC, 108 min
+54 s, exit 0). It rebuilt release 1.0's layout, whose DEF came out byte for
+byte that of run 08 (md5 838daf73...), passed our own checks on it, ran the
+1.0 sign-off beside the revision chain (ECO stage, whose DEF came out byte
+for byte the one above (md5 8c66bdac...), our own checks on it, the
+revision's whole sign-off) and ended with::
+
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  goals        7 of 7 items passed, 0 s
+            note: nets_rerouted = 20, with no bound
+    PASS  faults       2 of 2 items passed, 1499 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Our own checks on the ECO database in the same command: flow report 0
+router DRC, 0 overflow, setup +14.55 ps at SS, hold +25.12 ps SS and
++9.06 ps FF, 0 slew, capacitance or fanout violations; floorplan 63.6% of
+the L routed, 0 pins misplaced, chains 8 x 1,911; the equivalence of the
+ECO netlist with the patched RTL EQUIVALENT. The figures of both
+configurations equal those above (setup +0.019016 / +0.019013 ns, hold
++0.00858 ns, 66.020 / 66.021 mW). Between 2e4d457 and 7faf356 only the
+run record, README, integration notes, our flow-report check and its fault
+twin changed (``git diff --stat 2e4d457 7faf356``: no file of the design,
+bench, constraints, layout or ECO), so this run stands for release 1.1 too.
+
+On the same build, ``make views``, ``make view-checks`` and the two with
+``RELEASE=1.0`` then passed (02:47 to 03:45 UTC, exit 0): for each
+release the abstract check PASS (8 items), every SDC group within 1.0 ps,
+no model arc optimistic by over 2 ps and the same 8 pessimistic arcs (up to
+21.53 ps in 1.1, 21.54 ps in 1.0), 116 pins for 116 ports in both models
+and the abstract; each fault twin failed as it must.
+
 What was not run or stays open
 ==============================
 
-* No single ``make signoff`` of one commit passed both configurations in
-  one go. Release 1.0's half passed in the fresh clone of 4dfcefa; the
-  revision half was rerun on that build after the make fix of c7d5d98
-  (above), as its own targets and the release run. A plain (not release)
-  whole run of the revision ran on the working build, whose inputs are byte
-  for byte the clone's.
 * The ECO stage reroutes with the router's incremental global route, which
   writes no congestion report, so the ECO's overflow figure is release
   1.0's. The detailed route of the ECO ended with 0 violations.

@@ -120,4 +120,4 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 0
      - 33,741
-     - SIGNOFF PASS for 1.0 (make signoff, fresh clone) and for 1.1 (--release, and --record); 0 cells added, moved or resized, 20 nets rerouted; release 1.1
+     - SIGNOFF PASS for 1.0 (make signoff, fresh clone) and for 1.1 (--release, and --record); both in one make signoff of 7faf356 (fresh clone, 109 min); 0 cells added, moved or resized, 20 nets rerouted; release 1.1

@@ -23,7 +23,7 @@ recorded in [runs/](runs/README.rst).
 | Release | Commit | What it is | Signed off in |
 |---|---|---|---|
 | 1.0 | 1c8eb75 | the design as frozen at RTL freeze (commit 40f6844) | run 08: `make signoff` and `signoff run --release` on a fresh clone, SIGNOFF PASS both |
-| 1.1 | 2e4d457 | a metal-only ECO of the 1.0 routed database: ABORTED and NOT_STARTED raise `reg_irq`, INFO[11:8] reads the revision | run 09: 1.0 half of `make signoff` on a fresh clone, the revision half on the same build after a make fix, `signoff run --release` of the revision, SIGNOFF PASS both |
+| 1.1 | 2e4d457 | a metal-only ECO of the 1.0 routed database: ABORTED and NOT_STARTED raise `reg_irq`, INFO[11:8] reads the revision | run 09: 1.0 half of `make signoff` on a fresh clone, the revision half on the same build after a make fix, `signoff run --release` of the revision, SIGNOFF PASS both; both again in one `make signoff` of 7faf356 |
 
 Both releases are named by commit only. No tag is claimed: a fresh clone of
 the project's main branch shows none.
@@ -55,7 +55,11 @@ and on the same build the ECO stage, our own checks on it and `signoff run
 --release` of the revision gave **SIGNOFF PASS** (31 checks, nothing open), so commit 2e4d457 is release 1.1. A whole run of the
 revision's configuration with `--record`, on a build whose ECO DEF, 1.0 DEF
 and patched synthesis are byte for byte those of the clone, also gave
-SIGNOFF PASS (30 checks) and wrote its record rows. The figures below are
+SIGNOFF PASS (30 checks) and wrote its record rows. One uninterrupted
+`make signoff` of commit 7faf356 in a fresh clone with an empty `build/`
+then gave **SIGNOFF PASS** for both configurations in one command (1.0: 30
+checks, 1.1: 31 checks, 109 min; both DEFs byte for byte those of run 09;
+run 09 record, section One make signoff of one commit). The figures below are
 from run 08 (1.0) and run 09 (1.1). Power and drop rest on the
 typical-only SRAM views and are estimates, and the command's DRC samples
 141 of the die's 704 windows.
@@ -85,9 +89,6 @@ typical-only SRAM views and are estimates, and the command's DRC samples
 | hand-off views | usable at the top | abstract, SDC and Liberty read-back checks pass | the same checks pass on the 1.1 views | `make view-checks` |
 
 Closed: everything above. Open:
-- One uninterrupted `make signoff` of the final commit, with both
-  configurations passing in that one command, has not been run: in run 09
-  the revision half was rerun after the make fix (above).
 - The Liberty models are pessimistic by more than 2 ps on 8 arcs, up to
   21.5 ps (setup of `s_axis_tvalid` at SS), in both releases; none is
   optimistic. The model writer slows a gate whose other input is on an
