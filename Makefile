@@ -6,6 +6,58 @@ SHELL := /bin/bash
 .PHONY: all
 all: final check-floorplan check-flow picture eco views
 
+# Part
+# PART=112 is the layout of releases 1.0 and 1.1. PART=128 is the derivative
+# at 128 correlators (release 2.0): the RTL of revision 1.1 with the
+# correlator count as its default, on its own outline, in its own build
+# folder.
+PART ?= 112
+ifeq ($(PART),112)
+PART_BUILD      := build/acq_engine
+PART_DESIGN     := design.json
+LAYOUT_CONFIG   := layout/config.mk
+CHECKS_DIR      := build/checks
+SIM_DIR         ?= build/sim
+SIGNOFF_CONFIG  := signoff/acq_engine.toml
+SIGNOFF_OUT     := build/signoff/acq_engine
+REPORTS_DIR     := build/reports
+RELEASE         ?= 1.1
+RELEASE_VARIANTS := 1.0:base 1.1:eco
+else ifeq ($(PART),128)
+PART_BUILD      := build/acq_engine_128
+PART_DESIGN     := part128/design.json
+NUM_CORRELATORS := 128
+LAYOUT_CONFIG   := layout/config_128.mk
+CHECKS_DIR      := $(PART_BUILD)/checks
+SIM_DIR         ?= $(PART_BUILD)/sim
+SIGNOFF_CONFIG  := signoff/acq_engine_128.toml
+SIGNOFF_OUT     := build/signoff/acq_engine_128
+REPORTS_DIR     := $(PART_BUILD)/reports
+RELEASE         ?= 2.0
+RELEASE_VARIANTS := 2.0:base
+else
+$(error PART=$(PART) is neither 112 nor 128)
+endif
+
+# Sources of the 128-correlator part
+# Revision 1.1's patched copy with the part's own patch on top, rebuilt only
+# when its content changes.
+PART_SRC := build/acq_engine_128/src
+PART_FILES := $(shell python3 -c 'import json; d = json.load(open("part128/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+$(PART_FILES): $(PART_SRC)/stamp ;
+
+$(PART_SRC)/stamp: part128/rtl.patch FORCE
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p build/acq_engine_128/next
+	rm -rf build/acq_engine_128/next/src && cp -r build/eco/src build/acq_engine_128/next/src && rm build/acq_engine_128/next/src/stamp
+	cd build/acq_engine_128/next/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/part128/rtl.patch > /dev/null
+	@cd build/acq_engine_128/next/src && find . -type f ! -name stamp | sort | xargs md5sum > stamp
+	@if cmp -s build/acq_engine_128/next/src/stamp $@; then rm -rf build/acq_engine_128/next; \
+	 else rm -rf $(PART_SRC) && mv build/acq_engine_128/next/src $(PART_SRC) && rm -rf build/acq_engine_128/next; echo "part sources in $(PART_SRC)"; fi
+
+.PHONY: part-sources
+part-sources: $(PART_SRC)/stamp
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -15,31 +67,42 @@ include tools/views_abstract.mk
 include tools/report_classes.mk
 include tools/eco.mk
 
-SIGNOFF_CONFIG := signoff/acq_engine.toml
-
 # Sign-off of the constraints and taps on the placed design
 .PHONY: early
 early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Whole sign-off from a clean checkout: release 1.0's layout to GDS and our
-# own checks on it, then the 1.1 ECO on that database with the same checks,
-# and every check of the sign-off command for both. The two sign-off runs go
-# side by side.
-.PHONY: signoff signoff-base signoff-revision
-signoff: final
+# Whole sign-off from a clean checkout
+# Release 1.0's layout and our own checks on it come first. Then three chains
+# run side by side, each sign-off run at SIGNOFF_JOBS jobs: release 1.0's
+# sign-off, the 1.1 ECO on that database with its checks and sign-off, and
+# the 128-correlator part's layout, checks and sign-off. Flow calls run one
+# at a time within a chain, since the flow's final report and GDS merge race
+# under make -j.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative
+signoff:
+	$(MAKE) -j1 PART=112 final
+	$(MAKE) -j1 PART=112 part-checks
+	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=5 signoff-base signoff-revision signoff-derivative
+
+part-checks: final
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
-	$(MAKE) reset-x-netlist RESET_NETLIST=build/checks/netlist/layout_6_final.v
-	$(MAKE) -j 2 signoff-base signoff-revision
+	$(MAKE) reset-x-netlist RESET_NETLIST=$(CHECKS_DIR)/netlist/layout_6_final.v
 
 signoff-base:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/acq_engine
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 signoff-revision:
-	$(MAKE) eco-synth
-	$(MAKE) eco
-	$(MAKE) eco-checks
+	$(MAKE) -j1 eco-synth
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 eco-checks
 	$(MAKE) signoff-eco
+
+signoff-derivative:
+	$(MAKE) -j1 PART=128 final
+	$(MAKE) -j1 PART=128 part-checks
+	$(MAKE) PART=128 signoff-base
 
 # Sign-off of the routed layout's placement, SRAMs, supplies and wiring
 .PHONY: layout-checks
@@ -63,8 +126,8 @@ view-checks: check-abstract check-abstract-fault check-sdc-views check-sdc-views
 # Layout pictures of the placed and the routed design
 .PHONY: picture
 picture: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_FINAL)/acq_engine.def
-	python3 scripts/layout_picture.py $(LAYOUT_RESULTS)/3_place.def build/acq_engine/place.png
-	python3 scripts/layout_picture.py $(LAYOUT_FINAL)/acq_engine.def build/acq_engine/final.png
+	python3 scripts/layout_picture.py $(LAYOUT_RESULTS)/3_place.def $(PART_BUILD)/place.png
+	python3 scripts/layout_picture.py $(LAYOUT_FINAL)/acq_engine.def $(PART_BUILD)/final.png
 
 .PHONY: clean
 clean:
@@ -80,10 +143,10 @@ check-flow: $(LAYOUT_RESULTS)/6_final.odb
 # The same check on reports with one DRC marker, a failing setup path, a
 # slew violation and one track of overflow
 check-flow-fault: $(LAYOUT_RESULTS)/6_final.odb
-	rm -rf build/checks/flow-fault && mkdir -p build/checks/flow-fault
-	cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(LAYOUT_REPORTS)/6_corners.rpt $(LAYOUT_LOGS)/5_1_grt.log build/checks/flow-fault/
-	printf '  violation type: Short\n    srcs: net_a net_b\n' >> build/checks/flow-fault/5_route_drc.rpt
-	sed -i '0,/(MET)/s/ \([0-9.]*\) (MET)/ -\1 (VIOLATED)/' build/checks/flow-fault/6_corners.rpt
-	printf '\nmax slew\n\nPin Limit Slew Slack\nu_regs.pin/A 320.00 417.27 -97.27 (VIOLATED)\n' >> build/checks/flow-fault/6_corners.rpt
-	printf 'Final congestion report:\nTotal 100 90 90.00%%  1 / 0 / 1\n' >> build/checks/flow-fault/5_1_grt.log
-	! python3 scripts/check_flow_report.py build/checks/flow-fault build/checks/flow-fault
+	rm -rf $(CHECKS_DIR)/flow-fault && mkdir -p $(CHECKS_DIR)/flow-fault
+	cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(LAYOUT_REPORTS)/6_corners.rpt $(LAYOUT_LOGS)/5_1_grt.log $(CHECKS_DIR)/flow-fault/
+	printf '  violation type: Short\n    srcs: net_a net_b\n' >> $(CHECKS_DIR)/flow-fault/5_route_drc.rpt
+	sed -i '0,/(MET)/s/ \([0-9.]*\) (MET)/ -\1 (VIOLATED)/' $(CHECKS_DIR)/flow-fault/6_corners.rpt
+	printf '\nmax slew\n\nPin Limit Slew Slack\nu_regs.pin/A 320.00 417.27 -97.27 (VIOLATED)\n' >> $(CHECKS_DIR)/flow-fault/6_corners.rpt
+	printf 'Final congestion report:\nTotal 100 90 90.00%%  1 / 0 / 1\n' >> $(CHECKS_DIR)/flow-fault/5_1_grt.log
+	! python3 scripts/check_flow_report.py $(CHECKS_DIR)/flow-fault $(CHECKS_DIR)/flow-fault

@@ -32,7 +32,13 @@ set units {
   fft           {^u_fft\.}
   peak          {^u_peak\.}
 }
-for { set group 0 } { $group < 14 } { incr group } {
+set groups 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+    incr groups
+  }
+}
+for { set group 0 } { $group < $groups } { incr group } {
   lappend units group$group [format {^g_group\\\[%d\\\]\.} $group]
 }
 

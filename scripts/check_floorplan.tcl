@@ -14,12 +14,17 @@ set notch_height_share 0.45
 set shape_tolerance 0.005
 set utilization_pct 62.0
 set utilization_tolerance_pct 3.0
-# One block-sum SRAM for every eight correlators, at the RTL's default size
-set rtl [open [file join [file dirname [info script]] .. rtl acq_engine.sv]]
-if { ![regexp {NUM_CORRELATORS\s*=\s*([0-9]+)} [read $rtl] -> correlators] } {
-  error "no NUM_CORRELATORS default in rtl/acq_engine.sv"
+# One block-sum SRAM for every eight correlators, at the part's size or else
+# at the RTL's default
+if { [info exists ::env(NUM_CORRELATORS)] && $::env(NUM_CORRELATORS) ne "" } {
+  set correlators $::env(NUM_CORRELATORS)
+} else {
+  set rtl [open [file join [file dirname [info script]] .. rtl acq_engine.sv]]
+  if { ![regexp {NUM_CORRELATORS\s*=\s*([0-9]+)} [read $rtl] -> correlators] } {
+    error "no NUM_CORRELATORS default in rtl/acq_engine.sv"
+  }
+  close $rtl
 }
-close $rtl
 set block_sum_srams [expr { $correlators / 8 }]
 set scan_chains 8
 set top_signal_layer M7
