@@ -1,12 +1,11 @@
 # Own checks of the layout, the netlists and the RTL, included by the top Makefile after pnr.mk
 
-CHECKS_DIR    := build/checks
 CHECK_STAGE   ?= 3_place
 CHECK_ODB      = $(LAYOUT_RESULTS)/$(CHECK_STAGE).odb
 # Results of a stage go by the layout's folder and the stage: layout_3_place
 CHECK_NAME     = $(notdir $(LAYOUT_WORK))_$(CHECK_STAGE)
 CHECK_NETLIST  = $(CHECKS_DIR)/netlist/$(CHECK_NAME).v
-CHECK_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))')
 KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ICG_MODEL     := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS  := sim/macros/fakeram_256x128.v sim/macros/fakeregfile_128x64.v sim/macros/fakeregfile_64x64.v
@@ -90,11 +89,12 @@ reset-x-netlist: $(CELL_MODELS)
 	    grep 'reset x:' $(RESET_DIR)/netlist.log | sed -n '1p;$$p' | uniq; exit $$status
 
 # reg_irq without its reset
+REGS_RTL = $(filter %/acq_regs.sv,$(CHECK_RTL))
 reset-x-fault: $(CHECK_RTL)
 	@mkdir -p $(RESET_DIR)
-	sed 's/^\( *\)reg_irq <= 1.b0;/\1;/' rtl/acq_regs.sv > $(RESET_DIR)/acq_regs_irq_unreset.sv
-	! cmp -s rtl/acq_regs.sv $(RESET_DIR)/acq_regs_irq_unreset.sv
-	! $(RESET_SIM) $(subst rtl/acq_regs.sv,$(RESET_DIR)/acq_regs_irq_unreset.sv,$(CHECK_RTL)) $(ICG_MODEL) \
+	sed 's/^\( *\)reg_irq <= 1.b0;/\1;/' $(REGS_RTL) > $(RESET_DIR)/acq_regs_irq_unreset.sv
+	! cmp -s $(REGS_RTL) $(RESET_DIR)/acq_regs_irq_unreset.sv
+	! $(RESET_SIM) $(subst $(REGS_RTL),$(RESET_DIR)/acq_regs_irq_unreset.sv,$(CHECK_RTL)) $(ICG_MODEL) \
 	    > $(RESET_DIR)/fault.log 2>&1
 	@grep 'reset x:' $(RESET_DIR)/fault.log | sed -n '1p;$$p'
 

@@ -8,7 +8,7 @@ EQUIV_REVISION ?=
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder behind build/ with its inputs one level down.
 EQUIV_DIR       = $(realpath build)/$(patsubst build/%,%,$(CHECKS_DIR))/equiv/$(CHECK_NAME)
-EQUIV_FAULT_DIR = $(realpath build)/checks/equiv/fault
+EQUIV_FAULT_DIR = $(realpath build)/$(patsubst build/%,%,$(CHECKS_DIR))/equiv/fault
 
 NLDM_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY := $(foreach flavour,RVT LVT SLVT,\

@@ -1,7 +1,7 @@
 # Layout with laypnr in OpenROAD-flow-scripts, included by the top Makefile
 
 PNR_THREADS ?= 4
-LAYOUT_WORK := build/acq_engine/layout
+LAYOUT_WORK := $(PART_BUILD)/layout
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/acq_engine/base
 
 # The platform sets its own don't-use list, which bars every scan flop and
@@ -11,7 +11,7 @@ LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/acq_engine/base
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/layout/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) \
     OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(PNR_THREADS) TMPDIR=/tmp \
     DONT_USE_CELLS="$(PNR_DONT_USE)" \
     SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_RESULTS)/1_2_yosys.v \
@@ -50,9 +50,9 @@ check-floorplan-fault: $(LAYOUT_RESULTS)/3_place.odb
 
 # Timing report of a stage: make timing-3_place
 timing-%: $(LAYOUT_RESULTS)/%.odb
-	@mkdir -p build/reports
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl STAGE=$* REPORT_FILE=$(CURDIR)/build/reports/$*.timing.txt > build/reports/$*.timing.log 2>&1 || { tail build/reports/$*.timing.log; exit 1; }
-	@head -3 build/reports/$*.timing.txt
+	@mkdir -p $(REPORTS_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl STAGE=$* REPORT_FILE=$(CURDIR)/$(REPORTS_DIR)/$*.timing.txt > $(REPORTS_DIR)/$*.timing.log 2>&1 || { tail $(REPORTS_DIR)/$*.timing.log; exit 1; }
+	@head -3 $(REPORTS_DIR)/$*.timing.txt
 
 # Clock latency and skew of a stage, at SS and at FF in sessions of their own:
 # make clock-4_cts
@@ -67,7 +67,7 @@ clock-%: $(LAYOUT_RESULTS)/%.odb
 	done
 
 # Final layout at the paths that the sign-off configuration names
-LAYOUT_FINAL ?= build/acq_engine/final
+LAYOUT_FINAL ?= $(PART_BUILD)/final
 .PHONY: final
 final: finish
 	@mkdir -p $(LAYOUT_FINAL)
@@ -76,15 +76,14 @@ final: finish
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_FINAL)/acq_engine.v
 
 # Hand-off views of a release's routed design, each release in a folder of
-# its own: make views RELEASE=1.0. Release 1.1 is the metal-only ECO of 1.0.
-RELEASE ?= 1.1
-RELEASE_VARIANTS := 1.0:base 1.1:eco
+# its own: make views RELEASE=1.0, or make views PART=128 for release 2.0.
+# Release 1.1 is the metal-only ECO of 1.0.
 VIEW_VARIANT := $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_VARIANTS)))
 ifeq ($(VIEW_VARIANT),)
 $(error RELEASE=$(RELEASE) is none of the releases $(foreach entry,$(RELEASE_VARIANTS),$(firstword $(subst :, ,$(entry)))))
 endif
 VIEW_RESULTS := $(LAYOUT_WORK)/results/asap7/acq_engine/$(VIEW_VARIANT)
-VIEWS := build/acq_engine/views/$(RELEASE)
+VIEWS := $(PART_BUILD)/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS)/work
 VIEW_LIBERTY := $(VIEWS)/acq_engine_ss.lib $(VIEWS)/acq_engine_ff.lib
 VIEW_FILES := $(addprefix $(VIEWS)/acq_engine.,gds lef v spef func.sdc shift.sdc) $(VIEW_LIBERTY)

@@ -1,7 +1,7 @@
 # Testbench runs with the simulator, included by the top Makefile
 
 SIM_DIR ?= build/sim
-SIM_DESIGN ?= design.json
+SIM_DESIGN ?= $(PART_DESIGN)
 SIM_BIN := $(SIM_DIR)/obj_dir/acq_engine_tb
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

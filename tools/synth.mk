@@ -2,15 +2,15 @@
 
 NUM_CORRELATORS ?=
 SYNTH_THREADS   ?= 4
-SYNTH_DIR       := build/acq_engine/synth
+SYNTH_DIR       := $(PART_BUILD)/synth
 SYNTH_NETLIST   := $(SYNTH_DIR)/acq_engine.v
 
 # RTL sources
 # design.json lists the sources in compile order. Before it exists every file
 # in rtl/ is read and slang sorts out the order.
-ifneq ($(wildcard design.json),)
-SYNTH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+ifneq ($(wildcard $(PART_DESIGN)),)
+SYNTH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)"))["files"]))')
+SYNTH_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_DESIGN)")).get("inc") or []))')
 else
 SYNTH_RTL     := $(wildcard rtl/*.sv)
 SYNTH_INCLUDE :=

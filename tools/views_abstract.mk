@@ -11,7 +11,7 @@ $(VIEWS)/acq_engine.pins.csv: $(VIEWS_WORK)/acq_engine.def scripts/write_pin_ord
 
 # The abstract against the outline of the layout settings, with a stand-in
 # of the capture memory in the notch
-ABSTRACT_OUTLINE := $(shell sed -n 's/^export DIE_AREA *= *//p' layout/config.mk)
+ABSTRACT_OUTLINE := $(shell sed -n 's/^export DIE_AREA *= *//p' $(LAYOUT_CONFIG))
 ABSTRACT_CHECK_DIR := $(VIEWS_WORK)/abstract_check
 ABSTRACT_CHECK = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef OUTLINE="$(ABSTRACT_OUTLINE)" \
     STAND_IN_LEF=$(ABSTRACT_CHECK_DIR)/capture_memory_stand_in.lef \

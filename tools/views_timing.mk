@@ -2,7 +2,7 @@
 # against the layout, included by the top Makefile after checks.mk
 
 TIMING_THREADS ?= 4
-VIEW_CHECKS := build/checks/views/$(RELEASE)
+VIEW_CHECKS := $(CHECKS_DIR)/views/$(RELEASE)
 
 # Liberty files of a corner as the flow resolves them, the SRAMs included
 FLOW_LIBRARIES = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
