@@ -18,8 +18,7 @@ Figures come from run 08, the release run of 1.0 (commit 1c8eb75, built
 from a fresh clone), unless the text or a table names another run. Run 08
 rebuilt the layout of run 07 (commit e126b08, the first with spare cells)
 and got the same layout, to the hundredth of a picosecond in the flow and
-clock reports. Where only run 07's record lists a figure, we quote it from
-there and say so. Run 06 (commit aa0f7cb) is the layout before the spare
+clock reports. Run 06 (commit aa0f7cb) is the layout before the spare
 cells. The pin and grid scripts and the bump list have not changed between
 its record (commit b3e2c75) and the release, so a figure measured on a
 rebuild of b3e2c75 is marked with that source.
@@ -236,53 +235,102 @@ The chip's tree should balance each clock pin of the block against its own
 sinks by the insertion delays below. They are the rising-edge arrivals at the
 register clock pins, from the clock pin, on the extracted routed design,
 midway between the early and late arrivals of the functional constraints.
-The figures come from ``make clock-6_final`` on the layout of run 07. Run 08
-gave the same clock report to the hundredth of a picosecond, but its record
-does not repeat the figures. The spare flops are among the ``clk``
-registers.
+Each release's figures come from ``make clock-6_final`` on its release
+database, run 08's for 1.0 and run 09's ECO database for 1.1. The spare
+flops are among the ``clk`` registers, and the SRAM clock pins are left out
+of the register figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Registers
-     - Insertion min to max (ps)
-     - Mean (ps)
-     - Skew (ps)
-     - Port registers from the mean (ps)
+     - Figure (ps)
+     - 1.0, run 08
+     - 1.1, run 09
    * - ``clk``
      - SS
-     - 14,964
-     - 252.2 to 277.8
-     - 262.6
+     - insertion min / mean / max
+     - 252.2 / 262.6 / 277.8
+     - 252.2 / 262.6 / 277.8
+   * - ``clk``
+     - SS
+     - skew
      - 25.6
+     - 25.6
+   * - ``clk``
+     - SS
+     - port registers from the mean
+     - within 8.1
      - within 8.1
    * - ``clk``
+     - SS
+     - SRAM clock pins from the mean
+     - within 8.0
+     - within 8.0
+   * - ``clk``
      - FF
-     - 14,964
-     - 150.6 to 176.8
-     - 162.0
+     - insertion min / mean / max
+     - 150.6 / 162.0 / 176.8
+     - 150.6 / 162.0 / 176.8
+   * - ``clk``
+     - FF
+     - skew
      - 26.1
+     - 26.1
+   * - ``clk``
+     - FF
+     - port registers from the mean
      - within 7.6
+     - within 7.6
+   * - ``clk``
+     - FF
+     - SRAM clock pins from the mean
+     - within 9.7
+     - within 9.7
    * - ``reg_clk``
      - SS
-     - 347
-     - 243.5 to 255.9
-     - 253.4
+     - insertion min / mean / max
+     - 243.5 / 253.4 / 255.9
+     - 243.5 / 253.4 / 256.0
+   * - ``reg_clk``
+     - SS
+     - skew
      - 12.4
+     - 12.4
+   * - ``reg_clk``
+     - SS
+     - port registers from the mean
+     - within 9.9
      - within 9.9
    * - ``reg_clk``
      - FF
-     - 347
-     - 155.5 to 161.8
-     - 159.5
+     - insertion min / mean / max
+     - 155.5 / 159.5 / 161.8
+     - 155.5 / 159.5 / 161.8
+   * - ``reg_clk``
+     - FF
+     - skew
      - 6.2
+     - 6.2
+   * - ``reg_clk``
+     - FF
+     - port registers from the mean
+     - within 4.0
      - within 4.0
 
-The SRAM clock pins are left out of the table. They hang on the register
-tree behind their clock gates and lie within 8.0 ps (SS) and 9.7 ps (FF)
-of the ``clk`` register mean (same command, run 07).
+Both releases have 14,964 registers on ``clk`` and 347 on ``reg_clk``. The
+SRAM clock pins hang on the ``clk`` tree behind their clock gates. The ECO
+of 1.1 moved no cell and rerouted no clock net, and its database gives the
+same figures to within 0.1 ps.
+
+The 1.1 figures are read by pointing the same target at the ECO's
+database::
+
+    make clock-6_final FLOW_VARIANT=eco LAYOUT_RESULTS=build/acq_engine/layout/results/asap7/acq_engine/eco
+
+Either way the reports go to ``build/acq_engine/layout/reports/`` under
+the same names, so the second run replaces the first one's.
 
 Resets
 ======
@@ -532,12 +580,11 @@ The SDC views read in any SDC reader without other files. Port delays keep
 ``-reference_pin`` with the register that ``at_mean_arrival`` picks at both
 corners, so each timer measures that pin's arrival itself. A reader that
 drops ``-reference_pin`` times the ports from the clock pin, early by the
-insertion delay (263 ps at SS, the ``clk`` mean of run 07 under
-`Clocks`_). ``make check-sdc-views`` requires the worst setup and hold
-slack of each port group under a view to lie within 1 ps of the project's
-own constraints, in sta at SS and FF. The remaining difference (up to
-0.53 ps in run 08) comes from the register that a single-corner session
-picks.
+insertion delay (263 ps at SS, the ``clk`` mean under `Clocks`_).
+``make check-sdc-views`` requires the worst setup and hold slack of each
+port group under a view to lie within 1 ps of the project's own
+constraints, in sta at SS and FF. The remaining difference (up to 0.53 ps
+in run 08) comes from the register that a single-corner session picks.
 
 ``make check-liberty-views`` times the models and the routed design in sta
 at SS and FF. No arc of a model is optimistic by more than 2 ps. The

@@ -7,7 +7,9 @@ the revision in INFO[11:8] (interface specification, section Interrupt).
 It is built as an ECO on release 1.0's routed database. ``rtl/``, ``tb/``,
 the constraints and the layout scripts stay as released, the change lives
 in ``eco/``, and ``signoff/acq_engine_eco.toml`` signs the result off with
-the same locked limits and a ``[frozen]`` table against the 1.0 DEF.
+the same locked limits and a ``[frozen]`` table against the 1.0 DEF. The
+spare-cell stage gained only a ``SPARE_PORT_CLOCK`` setting for a later
+full layout, and its default keeps the 1.0 database as built.
 
 .. image:: 09-release-1.1.png
    :alt: Routed layout of revision 1.1, cells coloured by unit, spare cells as black rings and the four used by the ECO as red rings
@@ -251,6 +253,13 @@ release the abstract check PASS (8 items), every SDC group within 1.0 ps,
 no model arc optimistic by over 2 ps and the same 8 pessimistic arcs (up to
 21.53 ps in 1.1, 21.54 ps in 1.0), 116 pins for 116 ports in both models
 and the abstract; each fault twin failed as it must.
+
+Continuous integration
+======================
+
+``bash .ci/run`` on a clean clone of 2e4d457, with the release run above
+going on beside it, ended with ``16 passed, 0 failed`` after 1,387 s
+(23 min 7 s).
 
 What was not run or stays open
 ==============================
