@@ -7,7 +7,14 @@ the core clock, the register port on its own clock, and the scan and test
 pins. Formats and the pass itself are in the specification
 (doc/specification.rst). Releases 1.0 and 1.1 have the same ports and
 registers. They differ only in the revision field of INFO and in the flags
-that raise ``reg_irq`` (see `Interrupt`_).
+that raise ``reg_irq`` (see `Interrupt`_). Release 2.0 is the 1.1 function
+with 128 correlators instead of 112: its ports, registers and interrupt are
+those of 1.1, and a pass covers 128 code phases instead of 112.
+
+Firmware tells the parts apart by INFO. Bits 7:0 give the number of
+correlators (112 in 1.0 and 1.1, 128 in 2.0), which is also the number of
+code phases that one pass covers, and bits 11:8 give the function's
+revision (0 in 1.0, 1 in 1.1 and 2.0).
 
 Ports
 =====
@@ -157,7 +164,7 @@ Register map
      - INFO
      - R
      - NUM_CORRELATORS, REVISION
-     - 7:0 number of correlators, 11:8 REVISION (0 in release 1.0, 1 in release 1.1)
+     - 7:0 number of correlators (112, or 128 in release 2.0), 11:8 REVISION (0 in release 1.0, 1 in releases 1.1 and 2.0)
    * - 0x04
      - CONTROL
      - R/W
