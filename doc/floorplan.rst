@@ -10,6 +10,10 @@ can enter it. The core is the same L, 1.08 um inside the die and snapped to
 whole sites (0.054 um) and rows (0.27 um). The settings are in
 ``layout/config.mk`` and the hooks that it names.
 
+This is the layout of releases 1.0 and 1.1 at 112 correlators. Release 2.0,
+at 128 correlators, has a plan of its own derived the same way, in the
+document Floorplan of the 128-correlator part.
+
 Sizes
 =====
 

@@ -5,6 +5,12 @@
 # place and pushes the front end 150 um away, so the stall copies and the tap
 # chain miss the clock. The broadcast leaves and their gates stay outside:
 # they belong beside their groups.
+#
+# Releases 1.0 and 1.1 were laid out with a leaf pattern that missed the
+# escaped brackets of database names, so their leaves sit in the fence. Their
+# layout keeps that unless FENCE_FREE_LEAVES is set to 1.
+set free_leaves [expr { [info exists ::env(FENCE_FREE_LEAVES)] && $::env(FENCE_FREE_LEAVES) }]
+set leaf_pattern [expr { $free_leaves ? {\.g_region\\?\[[0-9]+\\?\]\.(leaf_|u_leaf_gate)} : {\.g_region\[[0-9]+\]\.(leaf_|u_leaf_gate)} }]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set members {}
@@ -14,7 +20,7 @@ foreach inst [$block getInsts] {
   if { ![regexp {^(u_sample_in|u_code_gen|u_seq|u_core_reset_sync)\.} $name] } {
     continue
   }
-  if { [regexp {\.g_region\[[0-9]+\]\.(leaf_|u_leaf_gate)} $name] } {
+  if { [regexp $leaf_pattern $name] } {
     continue
   }
   lappend members $inst

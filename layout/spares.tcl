@@ -5,7 +5,8 @@
 # Inputs are tied low through a tie cell of the cluster's own. The gates are
 # dont_touch, so repair neither sizes nor removes them. The flop stays free,
 # because the tree builder stops on a dont_touch register, and it hangs on
-# the core clock so that the tree reaches it. No net is named like an
+# a clock so that the tree reaches it: the core clock, or SPARE_PORT_CLOCK
+# for the register port's cluster (below). No net is named like an
 # instance, since parasitics readers then take a wire node for a pin.
 set block [ord::get_db_block]
 set db [ord::get_db]
