@@ -86,7 +86,7 @@ signoff:
 	$(MAKE) -j1 PART=112 part-checks
 	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=5 signoff-base signoff-revision signoff-derivative
 
-part-checks: final
+part-checks:
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
 	$(MAKE) reset-x-netlist RESET_NETLIST=$(CHECKS_DIR)/netlist/layout_6_final.v
 

@@ -14,33 +14,48 @@ counted in the written netlist by unit prefix, SRAMs included.
    * - Unit
      - Cells
      - Plan
+     - Release 2.0
    * - u_sample_in
      - 2,699
      - 2,000
+     - 2,682
    * - u_code_gen
      - 362
      - 900
+     - 379
    * - g_group[i].u_group, each
      - 3,959
      - 3,560
+     - 3,930
    * - u_rotate
      - 3,003
      - 4,000
+     - 2,499
    * - u_fft
      - 19,140
      - 14,000
+     - 19,141
    * - u_peak
      - 1,719
      - 2,500
+     - 1,753
    * - u_regs and u_seq
      - 1,676
      - 4,000
+     - 1,691
    * - top level (stall copies, leaves, glue)
      - 579
      -
+     - 574
    * - total
      - 92,522
      - 85,000
+     - 91,599
+
+The last column is the synthesis of the 128-correlator part of release 2.0
+(revision 1.1's RTL at 128 correlators, which includes the RTL timing fix of run
+03), recorded in run 10. Its total is 923 cells below this run's, mostly in
+the rotation.
 
 The FFT is the main departure from the plan. Its three twiddle multipliers
 are cut into 4-bit coefficient nibbles over four cycles to meet 680 ps, and
