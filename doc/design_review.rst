@@ -174,3 +174,70 @@ status of each run is in the README and in runs/.
        ``tests/faults/eco_rtl_without_not_started.patch`` (bench) and
        ``tests/faults/eco_irq_without_not_started.patch`` (equiv) of the
        revision's sign-off configuration.
+
+The 128-correlator part
+=======================
+
+The plan of the 128-correlator part (document Floorplan of the
+128-correlator part) was read by a reviewer who had no part in it, with the
+specification, the interface specification and the part's limits. The
+reviewer worked the outline, channels, pins, reach, block-end write and drop
+through with numbers, on the plan and on the part's routed layout. Row P1 is
+from the writing of the plan itself. The plan as it now stands has every
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The front-end fence was meant to leave the broadcast leaves out, but
+       its name pattern expected plain brackets and the database escapes
+       them, so every leaf cell of release 1.0 (252 in its routed DEF) is
+       in the fence.
+     - low
+     - The pattern takes the escaped form when ``FENCE_FREE_LEAVES`` is set,
+       as the 128-correlator part does. The default keeps the database of
+       1.0 and 1.1 as built.
+     - 1.0's DEF rebuilt byte for byte (md5 838daf73); the part's floorplan
+       log (fence of 3,424 cells without the 288 leaf cells).
+   * - P2
+     - The plan put the free leaves beside their groups and split the
+       broadcast into 267 um and 67 um. The placer puts them against the
+       outside of the fence, and the leaf of groups 10 and 11 is 312 um from
+       group 10, as long as the stall path (307 um).
+     - medium
+     - The plan gives the placed distances, and the reach check decides.
+       Leaf regions beside the SRAM pairs were not tried.
+     - ``make PART=128 reach`` on the routed part (run 10): 128 of 128
+       correlators at edge 5, +65.2 ps.
+   * - P3
+     - The block-end write section said only the tag, index and advance
+       cross the die. The SRAM address and enables come through the read
+       multiplexer from the rotation's registers in the band, 304 um
+       (median flop) to 362 um (farthest) from group 10's address pins, and
+       the reach check does not cover them.
+     - medium
+     - The plan adds the readout control and read data to the paths that
+       cross the die, with 1.0's +87.5 ps for the class.
+     - ``make PART=128 classes-6_final`` on the routed part (run 10), class
+       of SRAM inputs.
+   * - P4
+     - The repeater estimate priced the longer stall wire on M5, which is
+       vertical in the kit, while 258 of its 334 um run east to west.
+     - low
+     - The plan quotes M4 and M6 and the routed figure.
+     - reach check of run 10 (+65.2 ps, 11.4 ps less than 1.0).
+   * - P5
+     - The plan said the tap chain goes round the notch's inner corner. It
+       goes round the L by the left edge, and its two ends lie on either
+       side of the corner with no hop between them.
+     - low
+     - Text corrected. The order is the specification's and no wire
+       crosses the notch.
+     - ``make PART=128 check-floorplan`` (keep-out of the notch, run 10).

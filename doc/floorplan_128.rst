@@ -12,10 +12,10 @@ leg, which now holds six SRAMs in three pairs instead of four in two. The
 stall copies, the broadcast leaves and the tap chain keep their structure,
 with one more stall copy and one more leaf for the extra pair of groups, and
 the longest of their wires grow by about 32 um. Unlike 1.0, the broadcast
-leaves stand beside their groups rather than in the front-end fence. The
-settings are in ``layout/config_128.mk``, which reads those of 1.0 and
-changes only the outline, ``NUM_CORRELATORS``, the clock of the register
-port's spare flop and the leaves' place.
+leaves are left out of the front-end fence. The settings are in
+``layout/config_128.mk``, which reads those of 1.0 and changes only the
+outline, ``NUM_CORRELATORS``, the clock of the register port's spare flop
+and the fence's leaf rule.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +234,8 @@ and stall). At 128 correlators there are eight regions, so ten stall copies
 eight leaves of 34 bits (24 bits of sample sums, the tag, the write flag and
 the 8-bit block index). Synthesis keeps all 300 of these flops.
 
-The stall copies stand in the front-end fence and the leaves beside their
-groups. The fence stage has always meant to leave the leaves out, but in
+The stall copies stand in the front-end fence and the leaves outside it.
+The fence stage has always meant to leave the leaves out, but in
 release 1.0 its name pattern expected plain brackets while the database
 escapes them (``g_region\[0\]``), so 1.0's leaves were fenced with the
 front end: its routed DEF has all 252 leaf cells in the fence. The pattern
@@ -245,8 +245,19 @@ database of releases 1.0 and 1.1 as it was built. In this part's first
 placement, which had the old pattern, the fence held 3,712 cells
 (619 um\ :sup:`2`) with the leaves.
 
+Nothing places the free leaves beside their groups, though. The placer puts
+each against the outside of the fence, where its 34 flops meet the root,
+so in the routed layout of run 10 the leaves' centres lie 22 to 46 um from
+the root's, and the leaf of groups 10 and 11 (at 254.6, 115.3 um) is about
+312 um from group 10's cells. The broadcast therefore crosses the die at
+edge 4, from the leaf to its groups, over about the same distance as the
+stall (307 um to group 10, measured the same way). A region for each leaf at
+the band edge next to its pair of SRAMs would split that path, and we have
+not tried it, because the reach check passes without it.
+
 On the sample's way to the accumulators only these two transfers cross the
 die. Everything else stays in the fence or in one group's channel. The
+SRAMs' readout control crosses it too (see Block-end writes). The
 distances below are Manhattan distances on this outline from the fence's
 centre (267.2, 104.0) to the centre of a group's channel, and the 1.0
 figures are computed the same way.
@@ -281,30 +292,30 @@ figures are computed the same way.
      - within the fence
    * - 3
      - broadcast leaves, and their clock gates
-     - between the two groups of a region
+     - against the outside of the fence
      - from the root, gated by the region's stall copy
-     - root to the leaf of groups 10 and 11, about 267 um
+     - 22 to 46 um (within the fence)
    * - 4
      - code product, tag copies, write address
      - channel
-     - leaf to its two groups
-     - about 67 um (302 um, leaf in the fence)
+     - leaf to group 10
+     - about 312 um routed (302 um)
    * - 5
      - accumulator
      - channel
      - from edge 4 in the same group
      - within the channel
 
-The longest path runs to group 10 at the top of the left edge, with group 9
-below it a close second (319 um). It is the stall path, from the region's
-stall copy through the tap-step multiplexer into the chip decode registers,
-and into the enables of the group's clock gates, in one cycle. With the
-leaves beside their groups the broadcast splits into about 267 um from the
-root to the leaf and 67 um on to the channel, so it is no longer as long as
-the stall. In release 1.0 the class of stall and leaf paths kept +76.6 ps of
-setup slack after routing (run 08). The stall path grows by 32 um here. We
-estimate the cost at 15 to 20 ps, for a repeater every 100 um of M5
-(19.3 ohm and 0.17 fF per um in the kit's wire model). The reach check of the placed design
+Both long paths run to group 10 at the top of the left edge, with group 9
+below it a close second (319 um). The stall path is the harder of the two.
+It runs from the region's stall copy through the tap-step multiplexer into
+the chip decode registers, and into the enables of the group's clock gates,
+in one cycle. In release 1.0 the class of stall and leaf paths kept +76.6 ps
+of setup slack after routing (run 08). Both paths grow by about 32 um here,
+and 258 um of the 334 um run east to west, on M4 or M6 (20.3 and 11.9 ohm,
+0.189 and 0.176 fF per um in the kit's wire model). We estimated the cost at
+15 to 20 ps for a repeater every 100 um. The routed layout of run 10 kept
++65.2 ps, 11.4 ps less than 1.0. The reach check of the placed design
 (``make PART=128 reach``) must report 10 of 10 stall copies, 8 of 8 leaves
 and 128 of 128 correlators at edge 5 with positive slack.
 
@@ -316,9 +327,10 @@ At each advance every group loads its taps from its neighbour's, so each hop
 is one cycle. The chain starts at the code generator in the fence, enters
 group 0 under the notch, runs right to left along the bottom row, climbs the
 left edge from group 9 to group 10 and runs left to right along the top row
-to group 15 beside the notch's left edge. It therefore goes round the
-notch's inner corner and needs no wire across it. The last group's outgoing
-taps are unused.
+to group 15 beside the notch's left edge. It therefore goes round the L by
+its left edge, away from the notch, and needs no wire across it. Its two ends
+lie on either side of the notch's inner corner with no hop between them, and
+the last group's outgoing taps are unused.
 
 .. list-table:: Tap chain hops, one cycle each
    :header-rows: 1
@@ -359,8 +371,22 @@ copy opens the SRAM's clock gate. The write data pins lie at y = 40.3 to
 0.288 um. A write-data register in the channel is at most 14.6 um across and
 76 um along the SRAM from its pin, about 90 um in all. In 1.0 the write data
 kept +370.9 ps in the placement of run 02. What does cross the die is the
-tag, write flag and index on their way to the leaves and the advance from
-the stall copies, over the distances of the table above.
+tag, write flag and index on their way through the leaves and the advance
+from the stall copies, over the distances of the table above.
+
+The SRAM's address and enables cross the die as well. Each SRAM takes
+``read_addr`` while its group's ``read_enable`` is set and its own write
+address otherwise, and its chip and write enables depend on ``read_enable``
+too. Both come from registers of the rotation in the band (eight address
+bits shared by all sixteen SRAMs, one enable a group), so the block-end
+write passes through that multiplexer in the same cycle. In the routed
+layout of run 10 the ``read_addr`` flops lie at x = 183.1 to 249.8 um, and
+group 10's address pins are 304 um from the median flop and 362 um from the
+farthest, against 272 and 295 um in 1.0. The read data travel back to the
+rotation's read multiplexer, 251 um from group 0. In run 08 this class of
+SRAM inputs kept +87.5 ps (``u_rotate.read_enable[13]`` to group 13's
+``addr_in[0]``). The reach check does not cover it, so the routed part's
+timing report by path class must show it.
 
 Pins
 ====

@@ -19,5 +19,5 @@ export CORE_AREA = 1.08 1.08  334.26 1.08  334.26 121.77  200.124 121.77  200.12
 export SPARE_PORT_CLOCK = reg_clk
 
 # Broadcast leaves
-# The leaves stand beside their groups, outside the front-end fence.
+# The leaves are left out of the front-end fence, where release 1.0 has them.
 export FENCE_FREE_LEAVES = 1
