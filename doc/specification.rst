@@ -460,9 +460,10 @@ was low. It must stay under 34,000. The plan at 128 correlators:
    * - total
      - 33,176
 
-That leaves about 820 cycles of margin at 128 correlators. At the chosen
-112 the FFT inputs are 28,672 and the bench measures an overhead of 29,070
-to 29,076 cycles. The testbench measures the overhead
+That leaves about 820 cycles of margin at 128 correlators, and the bench
+measures 33,165 to 33,172 cycles on the 128-correlator part of release 2.0
+(run 10). At the 112 of releases 1.0 and 1.1 the FFT inputs are 28,672 and
+the bench measures an overhead of 29,070 to 29,076 cycles. The testbench measures the overhead
 at the ports of each pass, from the completion of the START write to the
 first ``reg_clk`` edge with ``reg_irq`` high, in core cycles, and prints it
 as ``FIGURE pass_overhead_cycles N``. That measurement includes both crossing

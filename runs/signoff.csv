@@ -27,3 +27,17 @@ acq_engine-eco,setup_slack_ns,0.019013
 acq_engine-eco,synth_cells,83735
 acq_engine-eco,timed_endpoints,80788
 acq_engine-eco,wire_length_um,425016
+acq_engine_128,bench_pass_overhead_cycles,33171
+acq_engine_128,cell_area_um2,14948.2
+acq_engine_128,core_area_um2,73766.1
+acq_engine_128,die_area_um2,74968.6
+acq_engine_128,excepted_endpoints,622
+acq_engine_128,exceptions,7
+acq_engine_128,hold_slack_ns,0.007663
+acq_engine_128,max_delays_ns,0.68
+acq_engine_128,period_ns,0.68
+acq_engine_128,power_mw,72.3588
+acq_engine_128,setup_slack_ns,0.016322
+acq_engine_128,synth_cells,91581
+acq_engine_128,timed_endpoints,88058
+acq_engine_128,wire_length_um,492218
