@@ -3,9 +3,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
-.PHONY: all
-all: final check-floorplan check-flow picture eco views
-
 # Part
 # PART=112 is the layout of releases 1.0 and 1.1. PART=128 is the derivative
 # at 128 correlators (release 2.0): the RTL of revision 1.1 with the
@@ -57,6 +54,13 @@ $(PART_SRC)/stamp: part128/rtl.patch FORCE
 
 .PHONY: part-sources
 part-sources: $(PART_SRC)/stamp
+
+# Every layout, its checks, picture and views: releases 1.0 and 1.1, then
+# the 128-correlator part
+.PHONY: all
+all:
+	$(MAKE) -j1 PART=112 final check-floorplan check-flow picture eco views
+	$(MAKE) -j1 PART=128 final check-floorplan check-flow picture views
 
 include tools/synth.mk
 include tools/pnr.mk
