@@ -11,8 +11,9 @@ left edge, and the scan pins sit on the bottom edge. These notes are for
 placing the block in the chip. The function, ports and registers are in the
 specification and the interface specification.
 
-These notes describe release 1.0. What changes in revision 1.1 is listed
-at the end (`Release 1.1`_).
+These notes describe release 1.0. What changes in revision 1.1 and in the
+128-correlator release 2.0 is listed at the end (`Release 1.1`_,
+`Release 2.0`_).
 
 Figures come from run 08, the release run of 1.0 (commit 1c8eb75, built
 from a fresh clone), unless the text or a table names another run. Run 08
@@ -236,7 +237,8 @@ sinks by the insertion delays below. They are the rising-edge arrivals at the
 register clock pins, from the clock pin, on the extracted routed design,
 midway between the early and late arrivals of the functional constraints.
 Each release's figures come from ``make clock-6_final`` on its release
-database, run 08's for 1.0 and run 09's ECO database for 1.1. The spare
+database, run 08's for 1.0, run 09's ECO database for 1.1 and run 10's
+database (``make PART=128 clock-6_final``) for 2.0. The spare
 flops are among the ``clk`` registers, and the SRAM clock pins are left out
 of the register figures.
 
@@ -248,79 +250,97 @@ of the register figures.
      - Figure (ps)
      - 1.0, run 08
      - 1.1, run 09
+     - 2.0, run 10
    * - ``clk``
      - SS
      - insertion min / mean / max
      - 252.2 / 262.6 / 277.8
      - 252.2 / 262.6 / 277.8
+     - 292.3 / 306.9 / 319.7
    * - ``clk``
      - SS
      - skew
      - 25.6
      - 25.6
+     - 27.5
    * - ``clk``
      - SS
      - port registers from the mean
      - within 8.1
      - within 8.1
+     - within 11.3
    * - ``clk``
      - SS
      - SRAM clock pins from the mean
      - within 8.0
      - within 8.0
+     - within 11.7
    * - ``clk``
      - FF
      - insertion min / mean / max
      - 150.6 / 162.0 / 176.8
      - 150.6 / 162.0 / 176.8
+     - 185.8 / 197.3 / 211.8
    * - ``clk``
      - FF
      - skew
      - 26.1
      - 26.1
+     - 26.0
    * - ``clk``
      - FF
      - port registers from the mean
      - within 7.6
      - within 7.6
+     - within 13.4
    * - ``clk``
      - FF
      - SRAM clock pins from the mean
      - within 9.7
      - within 9.7
+     - within 10.5
    * - ``reg_clk``
      - SS
      - insertion min / mean / max
      - 243.5 / 253.4 / 255.9
      - 243.5 / 253.4 / 256.0
+     - 299.2 / 303.4 / 312.7
    * - ``reg_clk``
      - SS
      - skew
      - 12.4
      - 12.4
+     - 13.6
    * - ``reg_clk``
      - SS
      - port registers from the mean
      - within 9.9
      - within 9.9
+     - within 9.3
    * - ``reg_clk``
      - FF
      - insertion min / mean / max
      - 155.5 / 159.5 / 161.8
      - 155.5 / 159.5 / 161.8
+     - 188.5 / 194.8 / 200.0
    * - ``reg_clk``
      - FF
      - skew
      - 6.2
      - 6.2
+     - 11.5
    * - ``reg_clk``
      - FF
      - port registers from the mean
      - within 4.0
      - within 4.0
+     - within 6.3
 
-Both releases have 14,964 registers on ``clk`` and 347 on ``reg_clk``. The
-SRAM clock pins hang on the ``clk`` tree behind their clock gates. The ECO
+Releases 1.0 and 1.1 have 14,964 registers on ``clk`` and 347 on
+``reg_clk``, and release 2.0 has 16,302 and 348 (its register port's spare
+flop is on ``reg_clk``). The SRAM clock pins hang on the ``clk`` tree behind
+their clock gates. The trees of 2.0 are about 45 ps longer at SS, because
+the die is larger and carries sixteen groups. The ECO
 of 1.1 moved no cell and rerouted no clock net, and its database gives the
 same figures to within 0.1 ps.
 
@@ -658,3 +678,44 @@ in 1.0), and the clock-to-output of ``reg_irq`` is unchanged (sta on the
 hand-off netlist and SPEF). The sign-off frozen check found no change to
 the base layers, placement, pins, pin order, outline or clock tree, and 20
 nets rerouted, none of them a clock net.
+
+Release 2.0
+===========
+
+Release 2.0 is revision 1.1's function at 128 correlators instead of 112, on
+a layout of its own (document Floorplan of the 128-correlator part). Its
+ports, pin names, pin order and port budgets, the constraints by mode, and
+the registers and interrupt rules are those of 1.1. INFO[7:0] reads 128, so
+firmware sizes its code-phase window from it, and a pass covers 128 code
+phases in 33,166 to 33,172 core cycles of overhead (run 10).
+
+For the chip the outline, pin places, grid and bumps change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - bounding box
+     - 335.34 x 223.56 um
+   * - notch
+     - 134.136 x 100.71 um, from (201.204, 122.85) to the box's upper right corner
+   * - die outline, counter-clockwise
+     - (0, 0), (335.34, 0), (335.34, 122.85), (201.204, 122.85), (201.204, 223.56), (0, 223.56)
+   * - stream pins
+     - on the notch's lower edge, in the same order, from x = 250.044 to 286.524 um
+   * - register port
+     - on the left edge, between the two SRAM rows
+   * - supply bumps assumed for the drop
+     - 22 on each rail, 50 um apart on every other M9 strap of their net (``signoff/acq_engine_128.bumps.toml``)
+
+The pin order of every edge is in the view ``acq_engine.pins.csv`` of
+``build/acq_engine_128/views/2.0/``, which ``make views PART=128`` writes
+with the other hand-off views (GDS, LEF of the L, netlist, SPEF, SDC by mode,
+SS and FF Liberty). In run 10 the sign-off command measured 72.4 mW in the
+workload and a static drop of 2.48% on VDD and 2.33% on VSS, and the setup
+and hold slacks of +16.3 ps at SS and +7.7 ps at FF. The timing models of
+2.0 have no arc optimistic by over 2 ps and six pessimistic by over 2 ps
+(``make view-checks PART=128``, run 10), of the same cause as in 1.0 (see
+Hand-off views). The worst is the setup of ``s_axis_tvalid`` at SS, 38.1 ps
+above the routed design's, and ``reg_req`` is 4.3 ps pessimistic.
