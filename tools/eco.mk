@@ -7,22 +7,23 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 
 # Patched copy of the RTL, bench, model and SRAM models
 # Rebuilt when a patch or a patched file changes, by content, so that a fresh
-# checkout with new dates does not redo the stages behind it.
+# checkout with new dates does not redo the stages behind it. Each call
+# patches in a folder of its own, so that two chains of make signoff can
+# call it at once.
 ECO_ORIGINALS := $(wildcard rtl/*.sv tb/*.sv tb/*.rst model/*.sv sim/macros/*.v)
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/stamp
 
 $(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_ORIGINALS) FORCE
-	@mkdir -p $(ECO_DIR)/next
-	rm -rf $(ECO_DIR)/next/src && mkdir -p $(ECO_DIR)/next/src/sim
-	cp -r rtl tb model $(ECO_DIR)/next/src/
-	cp -r sim/macros $(ECO_DIR)/next/src/sim/
-	cd $(ECO_DIR)/next/src && for patch in $(abspath $(ECO_PATCHES)); do \
-	    patch -p1 --no-backup-if-mismatch < $$patch > /dev/null || { echo "$$patch does not apply"; exit 1; }; done
-	@cd $(ECO_DIR)/next/src && find . -type f ! -name stamp | sort | xargs md5sum > stamp
-	@if cmp -s $(ECO_DIR)/next/src/stamp $@; then rm -rf $(ECO_DIR)/next; \
-	 else rm -rf $(ECO_SRC) && mv $(ECO_DIR)/next/src $(ECO_SRC) && rm -rf $(ECO_DIR)/next; echo "patched sources in $(ECO_SRC)"; fi
+	@mkdir -p $(ECO_DIR)
+	@next=$$(mktemp -d $(CURDIR)/$(ECO_DIR)/next.XXXXXX) && mkdir -p $$next/src/sim && \
+	cp -r rtl tb model $$next/src/ && cp -r sim/macros $$next/src/sim/ && \
+	cd $$next/src && for patch in $(abspath $(ECO_PATCHES)); do \
+	    patch -p1 --no-backup-if-mismatch < $$patch > /dev/null || { echo "$$patch does not apply"; rm -rf $$next; exit 1; }; done && \
+	find . -type f ! -name stamp | sort | xargs md5sum > stamp && cd $(CURDIR) && \
+	if cmp -s $$next/src/stamp $@; then rm -rf $$next; \
+	else rm -rf $(ECO_SRC) && mv $$next/src $(ECO_SRC) && rm -rf $$next && echo "patched sources in $(ECO_SRC)"; fi
 
 # Every bench run of the revision on the patched copy, side by side
 .PHONY: eco-sim
