@@ -45,12 +45,13 @@ $(PART_FILES): $(PART_SRC)/stamp ;
 
 $(PART_SRC)/stamp: part128/rtl.patch FORCE
 	@$(MAKE) --no-print-directory eco-sources
-	@mkdir -p build/acq_engine_128/next
-	rm -rf build/acq_engine_128/next/src && cp -r build/eco/src build/acq_engine_128/next/src && rm build/acq_engine_128/next/src/stamp
-	cd build/acq_engine_128/next/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/part128/rtl.patch > /dev/null
-	@cd build/acq_engine_128/next/src && find . -type f ! -name stamp | sort | xargs md5sum > stamp
-	@if cmp -s build/acq_engine_128/next/src/stamp $@; then rm -rf build/acq_engine_128/next; \
-	 else rm -rf $(PART_SRC) && mv build/acq_engine_128/next/src $(PART_SRC) && rm -rf build/acq_engine_128/next; echo "part sources in $(PART_SRC)"; fi
+	@mkdir -p build/acq_engine_128
+	@next=$$(mktemp -d $(CURDIR)/build/acq_engine_128/next.XXXXXX) && \
+	cp -r build/eco/src $$next/src && rm $$next/src/stamp && \
+	cd $$next/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/part128/rtl.patch > /dev/null && \
+	find . -type f ! -name stamp | sort | xargs md5sum > stamp && cd $(CURDIR) && \
+	if cmp -s $$next/src/stamp $@; then rm -rf $$next; \
+	else rm -rf $(PART_SRC) && mv $$next/src $(PART_SRC) && rm -rf $$next && echo "part sources in $(PART_SRC)"; fi
 
 .PHONY: part-sources
 part-sources: $(PART_SRC)/stamp
@@ -82,10 +83,12 @@ early: $(LAYOUT_RESULTS)/3_place.def
 # sign-off, the 1.1 ECO on that database with its checks and sign-off, and
 # the 128-correlator part's layout, checks and sign-off. Flow calls run one
 # at a time within a chain, since the flow's final report and GDS merge race
-# under make -j.
+# under make -j. The patched sources are made first, so that the chains find
+# them as they are.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative
 signoff:
+	$(MAKE) -j1 PART=128 part-sources
 	$(MAKE) -j1 PART=112 final
 	$(MAKE) -j1 PART=112 part-checks
 	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=5 signoff-base signoff-revision signoff-derivative
