@@ -45,7 +45,8 @@ def cut_link(args):
         text = handle.read()
 
     # Loads of each net by kind: scan flops by SI, lockup latches by D, and
-    # buffers, which repair may have put on a chain net beside its other loads
+    # buffers and inverters, which repair may have put on a chain net beside
+    # its other loads (an inverter pair stands for a buffer)
     scan_loads = {}
     latch_loads = {}
     buffer_loads = {}
@@ -59,7 +60,7 @@ def cut_link(args):
         elif master.startswith("DLL"):
             latch_loads.setdefault(pins.get("D"), []).append(name)
             outputs[name] = pins.get("Q")
-        elif master.startswith(("BUF", "HB")):
+        elif master.startswith(("BUF", "HB", "INV")):
             buffer_loads.setdefault(pins.get("A"), []).append(name)
             outputs[name] = pins.get("Y")
 
