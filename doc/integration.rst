@@ -687,7 +687,7 @@ a layout of its own (document Floorplan of the 128-correlator part). Its
 ports, pin names, pin order and port budgets, the constraints by mode, and
 the registers and interrupt rules are those of 1.1. INFO[7:0] reads 128, so
 firmware sizes its code-phase window from it, and a pass covers 128 code
-phases in 33,166 to 33,172 core cycles of overhead (run 10).
+phases in 33,165 to 33,172 core cycles of overhead (run 10).
 
 For the chip the outline, pin places, grid and bumps change:
 

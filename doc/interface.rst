@@ -1,6 +1,6 @@
-=================================
+===================================
 Conger-ACQ acquisition engine ports
-=================================
+===================================
 
 The engine has three interfaces: the sample stream from the capture memory on
 the core clock, the register port on its own clock, and the scan and test

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Conger-ACQ acquisition engine specification
-==========================================
+===========================================
 
 The acquisition engine searches a stored GPS snapshot for one satellite over
 a window of code phases and fine Doppler bins. Firmware loads a pass over the
