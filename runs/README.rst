@@ -121,3 +121,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 33,741
      - SIGNOFF PASS for 1.0 (make signoff, fresh clone) and for 1.1 (--release, and --record); both in one make signoff of 7faf356 (fresh clone, 109 min); 0 cells added, moved or resized, 20 nets rerouted; release 1.1
+   * - `10 <10-release-2.0.rst>`_
+     - 1b1a13a
+     - the 128-correlator part: plan, review, full layout on its own L, own checks, whole sign-off of all three configurations, release run, views
+     - +16.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,935
+     - SIGNOFF PASS for 2.0 (--record, and --release on a fresh clone of 1b1a13a); make signoff of that clone: 1.0 PASS, 2.0 faults not run (disk full), 1.1 killed (memory); DEFs of 1.0 and 1.1 unchanged; release 2.0
