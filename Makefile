@@ -84,14 +84,18 @@ early: $(LAYOUT_RESULTS)/3_place.def
 # the 128-correlator part's layout, checks and sign-off. Flow calls run one
 # at a time within a chain, since the flow's final report and GDS merge race
 # under make -j. The patched sources are made first, so that the chains find
-# them as they are.
+# them as they are. CHAIN_JOBS is the jobs of each chain's sign-off run: three
+# chains at four jobs leave three of 15 cores to the three sign-off processes.
+# At five jobs a chain, the one-run make signoff of commit b70085d peaked at
+# 46.8 GB used of 47 GB (run 10); lower it on a smaller machine.
 SIGNOFF_JOBS ?= 8
+CHAIN_JOBS ?= 4
 .PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative
 signoff:
 	$(MAKE) -j1 PART=128 part-sources
 	$(MAKE) -j1 PART=112 final
 	$(MAKE) -j1 PART=112 part-checks
-	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=5 signoff-base signoff-revision signoff-derivative
+	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base signoff-revision signoff-derivative
 
 part-checks:
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
