@@ -266,10 +266,53 @@ check passing (both planted faults caught) and the record check within 2%
 of the rows written by the record run. Its figures equal the record run's:
 setup +16.3 ps, hold +7.7 ps, 72.36 mW, 33,171 cycles.
 
-So one uninterrupted ``make signoff`` that passes all three configurations
-has not been run yet for this commit. Releases 1.0 and 2.0 have a passing
-whole run on the fresh clone's build, and the revision's rerun was still
-going. Release 1.1's database there is byte for byte run 09's, which passed.
+So the fresh clone of 1b1a13a gave no uninterrupted ``make signoff`` that
+passes all three configurations: 1.0 and 2.0 passed whole runs on its build,
+and the revision's rerun was still going at the end of that session.
+
+One make signoff of one commit, all three configurations
+========================================================
+
+A fresh clone of b70085d, the landed head, beside an empty ``build/``, ran
+``make signoff`` alone on the machine (15 cores, 47 GB, 120 GB of disk
+free), 2026-12-21 12:42:20 to 14:37:10 UTC, 114 min 50 s, exit 0. Between
+1b1a13a and b70085d only documents, this record and the scan-cut fault twin
+of our scan-shift check changed (commit ab5eb5c); the RTL, patches,
+constraints, layout scripts and sign-off configurations are those of
+release 2.0. The run rebuilt all three layouts with DEFs byte for byte
+those of before (md5 838daf73 for 1.0, 8c66bdac for 1.1, c7c54b45 for 2.0),
+passed our own checks on each (flow report: setup +14.53 / +14.55 / +12.05 ps
+at the slow corner, hold +9.06 / +9.06 / +7.70 ps at the fast corner), and
+ran the three sign-off runs side by side at ``-j 5``::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 237 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 317 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 1097 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 1001 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine_128: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The sign-off runs ended at 13:43 (1.0), 14:27 (1.1) and 14:37 UTC (2.0).
+Their figures equal those above and of runs 08 and 09 to the last digit
+reported: setup +19.016 / +19.013 / +16.322 ps (func, SS), hold +8.58 /
++8.58 / +7.66 ps (FF), power 66.020 / 66.021 / 72.359 mW, drop 2.41% /
+2.41% / 2.48%, pass overhead 29,076 / 29,076 / 33,171 cycles.
+
+Memory, sampled once a minute with ``free``, peaked at 46.8 GB used of
+47 GB at 12:54 UTC, when all three sign-off runs were in their first,
+widest phase at once (bench and gate-level builds, timing at three corners,
+routing tiles, mutants); for most of the run it stayed between 25 and
+37 GB. That is too close to the limit: ``make signoff`` now runs each
+chain's sign-off at ``CHAIN_JOBS`` jobs, four by default (commit a02c9c6),
+so that three chains take 12 of the 15 cores and leave three to the
+sign-off processes themselves.
 
 Views
 =====

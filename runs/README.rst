@@ -131,3 +131,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 37,935
      - SIGNOFF PASS for 2.0 (--record, and --release on a fresh clone of 1b1a13a); make signoff of that clone: 1.0 PASS, 2.0 faults not run (disk full), 1.1 killed (memory); DEFs of 1.0 and 1.1 unchanged; release 2.0
+   * - `10 <10-release-2.0.rst>`_
+     - b70085d
+     - make signoff of a fresh clone, alone on the machine: all three layouts, own checks and whole sign-off runs
+     - +16.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,935
+     - SIGNOFF PASS for 1.0, 1.1 and 2.0 in one make signoff (114.8 min, exit 0); all three DEFs byte for byte as before; memory peaked at 46.8 of 47 GB
