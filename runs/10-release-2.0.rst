@@ -314,6 +314,29 @@ chain's sign-off at ``CHAIN_JOBS`` jobs, four by default (commit a02c9c6),
 so that three chains take 12 of the 15 cores and leave three to the
 sign-off processes themselves.
 
+A second fresh clone, of 81bbb5a (that change and its note in the tool
+notes), ran ``make signoff`` alone again with four jobs a chain,
+2026-12-21 14:54:38 to 17:17:31 UTC, 142 min 53 s, exit 0::
+
+    PASS  faults       1 of 1 items passed, 211 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 340 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 916 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  faults       2 of 2 items passed, 1045 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acq_engine_128: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The DEFs were again 838daf73, 8c66bdac and c7c54b45, our own checks passed
+with the same flow-report slacks, and the sign-off figures equal the run
+above to the digit (setup +19.016 / +19.013 / +16.322 ps, hold +8.58 /
++8.58 / +7.66 ps, 66.020 / 66.021 / 72.359 mW). The sign-off runs ended at
+16:09, 17:05 and 17:17 UTC. Memory peaked at 35.8 GB used (one-minute
+samples), 11 GB below the run at five jobs, for 28 min more run time.
+
 Views
 =====
 

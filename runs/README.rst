@@ -141,3 +141,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 37,935
      - SIGNOFF PASS for 1.0, 1.1 and 2.0 in one make signoff (114.8 min, exit 0); all three DEFs byte for byte as before; memory peaked at 46.8 of 47 GB
+   * - `10 <10-release-2.0.rst>`_
+     - 81bbb5a
+     - make signoff of a fresh clone at four sign-off jobs a chain (CHAIN_JOBS), alone on the machine
+     - +16.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 37,935
+     - SIGNOFF PASS for 1.0, 1.1 and 2.0 in one make signoff (142.9 min, exit 0); DEFs and figures as the run of b70085d; memory peaked at 35.8 GB

@@ -63,8 +63,9 @@ Closed:
 - every target in the table, for all three releases
 - the revision 1.1 rules, in the bench and on the ECO netlist
 - the 128-correlator part: plan and its review, layout, own checks, views
-- one `make signoff` of a fresh clone of b70085d passed all three configurations in
-  115 min, with the three DEFs byte for byte those of the releases (run 10)
+- one `make signoff` of a fresh clone passed all three configurations, with the three
+  DEFs byte for byte those of the releases: b70085d in 115 min, and 81bbb5a (four jobs
+  a chain, peak memory 35.8 GB) in 143 min (run 10)
 
 Open:
 - Power and IR drop rest on typical-only SRAM views, and the GDS has no SRAM layout.
@@ -91,6 +92,9 @@ their versions and the step each runs. Results go to `build/`, which is not comm
     make eco              # metal-only ECO on the 1.0 database, checked by eco-checks
     make views            # hand-off views of 1.1 (RELEASE=1.0 for 1.0), read back by view-checks
     make signoff          # all three releases from a clean checkout, own checks and whole sign-off
+
+`make signoff` took 143 min and up to 35.8 GB on 15 cores (run 10); `CHAIN_JOBS` (default 4)
+sets the jobs of each of its three sign-off runs.
 
 `PART=128` on any of these (except `eco`) works on the 128-correlator part of release 2.0,
 in `build/acq_engine_128`.
