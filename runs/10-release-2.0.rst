@@ -366,7 +366,9 @@ CI
 ``bash .ci/run`` on a clean clone with an empty HOME: 21 passed, 0 failed
 in 982 s on f251569 (alone on the machine), and 21 passed, 0 failed in
 1,479 s on 1b1a13a (beside the sign-off runs). The part's bench, synthesis,
-layout to GDS, flow report and equivalence are CI steps 17 to 21.
+layout to GDS, flow report and equivalence are CI steps 17 to 21. On a
+clean clone of 78d07cc (after the two ``make signoff`` runs, alone on the
+machine): 21 passed, 0 failed in 705 s.
 
 Not checked
 ===========
