@@ -360,6 +360,12 @@ at FF) and of ``reg_req`` (4.3 ps), from the model writer's handling of
 gates with an input on an output port's net, as in 1.0 (integration notes,
 section Hand-off views).
 
+On the build of the second one-run ``make signoff`` (clone of 81bbb5a),
+``make PART=128 views`` and ``make -j 2 PART=128 view-checks`` ran again
+alone (12 min, 17:38 to 17:50 UTC) with the same lines: 116 pins in each
+view, abstract PASS 8 items, SDC groups within 1.0 ps, no arc optimistic
+and 6 pessimistic up to 38.10 ps, and each fault twin failed.
+
 CI
 ==
 
