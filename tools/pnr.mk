@@ -24,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout-input: $(SYNTH_NETLIST)
 	@mkdir -p $(LAYOUT_RESULTS)
 	@cmp -s $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	@cmp -s constraints/acq_engine.func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp constraints/acq_engine.func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@cmp -s $(PART_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(PART_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts grt route finish
 floorplan place cts grt route finish: layout-input
@@ -126,7 +126,7 @@ $(addprefix $(VIEWS)/acq_engine.,gds v spef): $(VIEWS)/acq_engine.%: $(RELEASE_S
 
 # write_timing_model counts an input's driving cell into each of its arcs,
 # the clock port's into every arc, so the models are written without them.
-$(VIEWS_WORK)/acq_engine.func.sdc: constraints/acq_engine.func.sdc
+$(VIEWS_WORK)/acq_engine.func.sdc: $(PART_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 

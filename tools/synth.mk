@@ -23,9 +23,9 @@ $(SYNTH_DIR)/parameters.txt: FORCE
 
 $(SYNTH_DIR)/stages/hints.lec: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/acq_engine.func.sdc $(SYNTH_RTL) $(SYNTH_DIR)/parameters.txt
+$(SYNTH_NETLIST): tools/synth.tcl $(PART_SDC) $(SYNTH_RTL) $(SYNTH_DIR)/parameters.txt
 	gatesyn tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
-	    num_correlators=$(NUM_CORRELATORS) include="$(SYNTH_INCLUDE)" files="$(SYNTH_RTL)" \
+	    num_correlators=$(NUM_CORRELATORS) sdc=$(PART_SDC) include="$(SYNTH_INCLUDE)" files="$(SYNTH_RTL)" \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt

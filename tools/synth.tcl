@@ -1,7 +1,8 @@
 # acq_engine synthesis at SS (0.63 V, 100 C), run from the repository root:
 #   gatesyn tools/synth.tcl out=DIR files="A.sv B.sv" [include="DIR .."] [num_correlators=N] [threads=N]
+#       [sdc=constraints/acq_engine.func.sdc]
 
-array set option {out build/acq_engine/synth threads 4 num_correlators {} include {}}
+array set option {out build/acq_engine/synth threads 4 num_correlators {} include {} sdc constraints/acq_engine.func.sdc}
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> name value] || ![info exists option($name)] && $name ne "files"} {
         error "unknown argument '$word'"
@@ -70,7 +71,7 @@ set_keep_hierarchy -all -across
 # count input delays from the clock's source and give inputs the depth of the
 # tree for free, and outputs lose it. A given latency of 1 ps makes it time
 # ports against the registers, and it still adds the depth behind clock gates.
-read_sdc -read_dir /opt/signoff constraints/acq_engine.func.sdc
+read_sdc -read_dir /opt/signoff $option(sdc)
 set_clock_latency 1 [all_clocks]
 
 synthesize -effort medium -stages $option(out)/stages
@@ -80,7 +81,7 @@ report_estimate > $option(out)/estimate.txt
 report_cell_usage -flat > $option(out)/cell_usage.txt
 report_checks -path_count 20 > $option(out)/paths.txt
 write_netlist -flat -paths $option(out)/acq_engine.v
-file copy -force constraints/acq_engine.func.sdc $option(out)/acq_engine.sdc
+file copy -force $option(sdc) $option(out)/acq_engine.sdc
 
 # Cells by unit
 # Counted on the written netlist by instance name, as layout sees them. The
