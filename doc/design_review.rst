@@ -241,3 +241,104 @@ fix.
      - Text corrected. The order is the specification's and no wire
        crosses the notch.
      - ``make PART=128 check-floorplan`` (keep-out of the notch, run 10).
+
+The 1.6 GHz grade
+=================
+
+The plan of the grade (document Plan of the 1.6 GHz grade) was read by a
+reviewer who had no part in it, with the requirements, the specification,
+the grade's limits and constraints, and the figures of run 10 and of trial
+A0. The reviewer worked each class's budget at 625 ps, the stall, the reach
+with the leaf fences, the pass overhead, the drop and the hold margin
+through with numbers and reported only faults that it could show. The plan
+as it now stands has every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM output budget took the 218 ps clock-to-output without the
+       10% derate of the typical-only view (240 ps), so 387 ps instead of
+       365 ps. The class table left out SRAM read, and named
+       ``read_enable`` for the 362 um that is the farthest ``read_addr``
+       flop.
+     - medium
+     - 365 ps, an SRAM read row and the right net in the plan.
+     - ``make PART=1600 classes-6_final``, classes SRAM inputs and SRAM
+       read (run 11).
+   * - G2
+     - The stream port budget (335 ps against 306 ps spent in run 10)
+       contradicted the table's -41.2 ps. It left out that the sequencer's
+       counters are clocked 49.2 ps before the mean arrival that the input
+       delay counts from.
+     - medium
+     - The budget is taken against the capture clock, 285.8 ps, which
+       gives run 10's -41.2 ps and trial A0's +9.5 ps.
+     - ``make PART=1600 classes-6_final``, class stream ports (run 11).
+   * - G3
+     - The stall estimate assumed about 50 ps clock-to-output (76.5 to
+       118.7 ps at SS in trial A0) and quoted leaf to group slacks as the
+       stall's.
+     - medium
+     - About 475 ps of wire and gates, and the stall copies' own slack from
+       the reach report (+83.4 ps in trial A0).
+     - ``make PART=1600 reach`` (run 11).
+   * - G4
+     - The plan put the leaves about 25 um from their groups. The fence
+       lies about 25 um across and 45 um along the SRAMs from each group's
+       channel centre, about 70 um in all, and the root to leaf wire is at
+       most about 265 um, not the stall's 334 um.
+     - low
+     - Both distances restated. The reach report now gives each leaf's
+       distance to its two groups.
+     - ``make PART=1600 reach``, leaf distances (run 11).
+   * - G5
+     - The plan expected the pass overhead to equal 2.0's. The bench counts
+       core cycles up to a ``reg_clk`` edge, and the crossings take a fixed
+       time in nanoseconds, so the faster clock adds about two cycles.
+     - medium
+     - About 33,174 cycles expected, about 825 under the goal.
+     - Bench runs on the grade (``make PART=1600 sim``) and the sign-off
+       goal on the pass overhead.
+   * - G6
+     - The plan gave hold no budget. Trial A0's hold repair stopped at
+       +2.70 ps against its 10 ps margin, the routed report kept +2.78 ps at
+       FF on a shift path into a ``reg_clk`` flop's SI pin, which the class
+       report leaves out, and 2.0's first layout failed sign-off hold on
+       such a path by 2.1 ps.
+     - medium
+     - A hold budget of +3 ps at FF in the flow's report on every path. The
+       first layout with leaf fences missed it by 22 to 30 ps on
+       ``scan_in`` into ``reg_clk`` flops at the chain heads, and the chains
+       now start on a core-clock flop (run 11).
+     - ``make PART=1600 check-flow`` and sign-off hold at FF in both modes.
+   * - G7
+     - The grid fallback (M8 and M9 at 20 um) would thin M8, which is at
+       10.8 um, and move the M9 straps off 2.0's bumps and the abstract.
+     - medium
+     - Straps added only at 2.0's bump positions, or M7 and M8 widened, so
+       that 2.0's bump list and abstract hold. Not needed (run 11).
+     - Sign-off drop on 2.0's bump list, and the drop-in check of the
+       abstract.
+   * - G8
+     - The leakage estimate followed trial A0's 8.7% SLVT, not the plan's
+       ceiling of 15%.
+     - low
+     - Bound at 15%: 5.5 mW of leakage, 81.6 mW, drop 2.80% and 2.63%.
+     - Sign-off power and drop (run 11).
+   * - G9
+     - The rotation to FFT path has six full-adder cells, not eight. The
+       +21.4 ps path quoted for the peak class starts in the FFT and counts
+       as FFT. The formatter could not be called absent from run 10's worst
+       paths, since run 10's worst flow slack (+12.05 ps) lies below every
+       class it lists.
+     - low
+     - Figures corrected, and the peak and formatter rows of run 10 given
+       as not listed.
+     - ``make PART=1600 classes-6_final`` (run 11).

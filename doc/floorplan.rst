@@ -8,7 +8,9 @@ memory's notch cut from its upper right corner, 126.36 um wide (40%) and
 puts obstructions on every layer over the notch, and no cell, wire or strap
 can enter it. The core is the same L, 1.08 um inside the die and snapped to
 whole sites (0.054 um) and rows (0.27 um). The settings are in
-``layout/config.mk`` and the hooks that it names.
+``layout/config.mk`` and the hooks that it names. The 128-correlator part
+and its 1.6 GHz grade have documents of their own (Floorplan of the
+128-correlator part, Plan of the 1.6 GHz grade).
 
 This is the layout of releases 1.0 and 1.1 at 112 correlators. Release 2.0,
 at 128 correlators, has a plan of its own derived the same way, in the

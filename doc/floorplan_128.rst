@@ -15,7 +15,9 @@ the longest of their wires grow by about 32 um. Unlike 1.0, the broadcast
 leaves are left out of the front-end fence. The settings are in
 ``layout/config_128.mk``, which reads those of 1.0 and changes only the
 outline, ``NUM_CORRELATORS``, the clock of the register port's spare flop
-and the fence's leaf rule.
+and the fence's leaf rule. The 1.6 GHz grade (release 3.0) takes this
+floorplan and 2.0's pins, with the leaf fences, port buffers and chain
+heads of its own plan (document Plan of the 1.6 GHz grade).
 
 .. list-table::
    :header-rows: 1
