@@ -7,8 +7,10 @@ SHELL := /bin/bash
 # PART=112 is the layout of releases 1.0 and 1.1. PART=128 is the derivative
 # at 128 correlators (release 2.0): the RTL of revision 1.1 with the
 # correlator count as its default, on its own outline, in its own build
-# folder.
+# folder. PART=1600 is the 1.6 GHz grade of that part (release 3.0): 2.0's
+# RTL with the grade's own patch, at 625 ps, on 2.0's outline and pins.
 PART ?= 112
+PART_SDC        := constraints/acq_engine.func.sdc
 ifeq ($(PART),112)
 PART_BUILD      := build/acq_engine
 PART_DESIGN     := design.json
@@ -32,8 +34,21 @@ SIGNOFF_OUT     := build/signoff/acq_engine_128
 REPORTS_DIR     := $(PART_BUILD)/reports
 RELEASE         ?= 2.0
 RELEASE_VARIANTS := 2.0:base
+else ifeq ($(PART),1600)
+PART_BUILD      := build/acq_engine_128_1600
+PART_DESIGN     := part1600/design.json
+PART_SDC        := constraints/acq_engine_1600.func.sdc
+NUM_CORRELATORS := 128
+LAYOUT_CONFIG   := layout/config_1600.mk
+CHECKS_DIR      := $(PART_BUILD)/checks
+SIM_DIR         ?= $(PART_BUILD)/sim
+SIGNOFF_CONFIG  := signoff/acq_engine_128_1600.toml
+SIGNOFF_OUT     := build/signoff/acq_engine_128_1600
+REPORTS_DIR     := $(PART_BUILD)/reports
+RELEASE         ?= 3.0
+RELEASE_VARIANTS := 3.0:base
 else
-$(error PART=$(PART) is neither 112 nor 128)
+$(error PART=$(PART) is none of 112, 128 and 1600)
 endif
 
 # Sources of the 128-correlator part
@@ -53,15 +68,32 @@ $(PART_SRC)/stamp: part128/rtl.patch FORCE
 	if cmp -s $$next/src/stamp $@; then rm -rf $$next; \
 	else rm -rf $(PART_SRC) && mv $$next/src $(PART_SRC) && rm -rf $$next && echo "part sources in $(PART_SRC)"; fi
 
-.PHONY: part-sources
-part-sources: $(PART_SRC)/stamp
+# Sources of the 1.6 GHz grade
+# The 128-correlator part's patched copy with the grade's patch on top.
+GRADE_SRC := build/acq_engine_128_1600/src
+GRADE_FILES := $(shell python3 -c 'import json; d = json.load(open("part1600/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+$(GRADE_FILES): $(GRADE_SRC)/stamp ;
 
-# Every layout, its checks, picture and views: releases 1.0 and 1.1, then
-# the 128-correlator part
+$(GRADE_SRC)/stamp: part1600/rtl.patch $(PART_SRC)/stamp FORCE
+	@mkdir -p build/acq_engine_128_1600
+	@next=$$(mktemp -d $(CURDIR)/build/acq_engine_128_1600/next.XXXXXX) && \
+	cp -r $(PART_SRC) $$next/src && rm $$next/src/stamp && \
+	cd $$next/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/part1600/rtl.patch > /dev/null && \
+	find . -type f ! -name stamp | sort | xargs md5sum > stamp && cd $(CURDIR) && \
+	if cmp -s $$next/src/stamp $@; then rm -rf $$next; \
+	else rm -rf $(GRADE_SRC) && mv $$next/src $(GRADE_SRC) && rm -rf $$next && echo "grade sources in $(GRADE_SRC)"; fi
+
+.PHONY: part-sources grade-sources
+part-sources: $(PART_SRC)/stamp
+grade-sources: $(GRADE_SRC)/stamp
+
+# Every layout, its checks, picture and views: releases 1.0 and 1.1, the
+# 128-correlator part, then its 1.6 GHz grade
 .PHONY: all
 all:
 	$(MAKE) -j1 PART=112 final check-floorplan check-flow picture eco views
 	$(MAKE) -j1 PART=128 final check-floorplan check-flow picture views
+	$(MAKE) -j1 PART=1600 final check-floorplan check-flow picture views
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -75,13 +107,14 @@ include tools/eco.mk
 # Sign-off of the constraints and taps on the placed design
 .PHONY: early
 early: $(LAYOUT_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)-early
 
 # Whole sign-off from a clean checkout
 # Release 1.0's layout and our own checks on it come first. Then three chains
 # run side by side, each sign-off run at SIGNOFF_JOBS jobs: release 1.0's
-# sign-off, the 1.1 ECO on that database with its checks and sign-off, and
-# the 128-correlator part's layout, checks and sign-off. Flow calls run one
+# sign-off followed by the 1.6 GHz grade's layout, checks and sign-off, the
+# 1.1 ECO on 1.0's database with its checks and sign-off, and the
+# 128-correlator part's layout, checks and sign-off. Flow calls run one
 # at a time within a chain, since the flow's final report and GDS merge race
 # under make -j. The patched sources are made first, so that the chains find
 # them as they are. CHAIN_JOBS is the jobs of each chain's sign-off run: three
@@ -90,12 +123,13 @@ early: $(LAYOUT_RESULTS)/3_place.def
 # 46.8 GB used of 47 GB (run 10); lower it on a smaller machine.
 SIGNOFF_JOBS ?= 8
 CHAIN_JOBS ?= 4
-.PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative
+.PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative signoff-base-grade signoff-grade
 signoff:
 	$(MAKE) -j1 PART=128 part-sources
+	$(MAKE) -j1 PART=1600 grade-sources
 	$(MAKE) -j1 PART=112 final
 	$(MAKE) -j1 PART=112 part-checks
-	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base signoff-revision signoff-derivative
+	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base-grade signoff-revision signoff-derivative
 
 part-checks:
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
@@ -115,6 +149,14 @@ signoff-derivative:
 	$(MAKE) -j1 PART=128 part-checks
 	$(MAKE) PART=128 signoff-base
 
+signoff-base-grade: signoff-base
+	$(MAKE) signoff-grade
+
+signoff-grade:
+	$(MAKE) -j1 PART=1600 final
+	$(MAKE) -j1 PART=1600 part-checks
+	$(MAKE) PART=1600 signoff-base
+
 # Sign-off of the routed layout's placement, SRAMs, supplies and wiring
 .PHONY: layout-checks
 layout-checks: $(LAYOUT_FINAL)/acq_engine.def
@@ -129,10 +171,29 @@ function:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out build/signoff/mutants
 
-# Read-back checks of the hand-off views, each also on a bad input
+# Read-back checks of the hand-off views, each also on a bad input. The
+# grade's abstract must also take 2.0's place (drop-in).
 .PHONY: view-checks
 view-checks: check-abstract check-abstract-fault check-sdc-views check-sdc-views-fault \
-    check-liberty-views check-liberty-views-fault
+    check-liberty-views check-liberty-views-fault $(if $(filter 1600,$(PART)),check-drop-in check-drop-in-fault)
+
+# Outline and pins of the grade's abstract against 2.0's, which
+# make PART=128 views writes; the fault moves one pin by one M4 track.
+DROP_IN_REFERENCE := build/acq_engine_128/views/2.0/acq_engine.lef
+.PHONY: check-drop-in check-drop-in-fault
+check-drop-in: $(VIEWS)/acq_engine.lef
+	python3 scripts/check_drop_in.py $< $(DROP_IN_REFERENCE)
+
+check-drop-in-fault: $(VIEWS)/acq_engine.lef
+	@mkdir -p $(CHECKS_DIR)/drop-in
+	awk '/^  PIN reg_ack$$/ { pin = 1 } pin && /RECT/ && !moved { $$3 += 0.048; $$5 += 0.048; moved = 1 } { print }' \
+	    $< > $(CHECKS_DIR)/drop-in/moved_pin.lef
+	! python3 scripts/check_drop_in.py $(CHECKS_DIR)/drop-in/moved_pin.lef $(DROP_IN_REFERENCE)
+
+# Pin list of release 2.0, which the grade places (layout/pins_128.csv)
+.PHONY: pin-list
+pin-list: build/acq_engine_128/final/acq_engine.def
+	python3 scripts/write_pin_list.py $< layout/pins_128.csv
 
 # Layout pictures of the placed and the routed design
 .PHONY: picture
@@ -142,7 +203,7 @@ picture: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_FINAL)/acq_engine.def
 
 .PHONY: clean
 clean:
-	rm -rf build/acq_engine build/sim build/signoff build/checks
+	rm -rf build/acq_engine build/acq_engine_128 build/acq_engine_128_1600 build/sim build/signoff build/checks
 
 # Router DRC, overflow and slack in the flow's final reports
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/acq_engine/base
