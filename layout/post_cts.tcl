@@ -41,11 +41,34 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Placement leaves the ports without buffers. Sign-off wants a buffer or
 # inverter between each port and any other gate, so the ports that meet other
 # gates get a buffer here, before repair sizes it.
+#
+# With ISOLATE_OUTPUT_PORTS set, an output port whose net also feeds gates
+# inside the block gets a buffer that drives the port alone, the usual
+# boundary rule: a timing model then has no gate with an input on an output
+# port's net, which the model writer slows as if that input could switch at
+# any time.
+set isolate_outputs [expr { [info exists ::env(ISOLATE_OUTPUT_PORTS)] && $::env(ISOLATE_OUTPUT_PORTS) }]
 set port_buffers 0
+set isolated_ports 0
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
   if { $net == "NULL" || [$port getSigType] != "SIGNAL" } {
     continue
+  }
+  if { $isolate_outputs && [$port getIoType] == "OUTPUT" } {
+    set inner_loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr inner_loads
+      }
+    }
+    if { $inner_loads > 0 } {
+      set escaped [regsub -all {([][])} [$port getName] {\\\1}]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $escaped] \
+        -buffer_name port_buffer -net_name port_net
+      incr isolated_ports
+      continue
+    }
   }
   set bare 0
   foreach iterm [$net getITerms] {
@@ -59,7 +82,7 @@ foreach port [[ord::get_db_block] getBTerms] {
     incr port_buffers
   }
 }
-puts "post_cts: $port_buffers port buffers"
+puts "post_cts: $port_buffers port buffers, $isolated_ports output ports isolated"
 
 # Repair may hand a port's loads back to the port net when it removes or
 # moves buffers, which leaves the port meeting logic again. The port nets

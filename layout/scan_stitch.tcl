@@ -166,9 +166,23 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   # scan_out[k]. A chain must not end on the first stage of a synchronizer.
   # It ends on a flop with a synchronous reset where the band has one, so
   # that scan_out is known after reset in functional use.
+  #
+  # With SCAN_CORE_CLOCK_ENDS set, a chain whose first segment is on reg_clk
+  # starts instead at the core-clock flop nearest scan_in[k], ahead of that
+  # segment. The scan inputs are timed against clk, and a reg_clk flop at
+  # the head needed more hold delay than their setup bound leaves.
   set segment [lindex $segments 0]
-  set first [nearest_flop $flops $segment {} [pin_centre "scan_in\[$chain\]"]]
-  set segments [lreplace $segments 0 0 [concat [list $first] [lsearch -all -inline -not -exact $segment $first]]]
+  set core_head [expr { [info exists ::env(SCAN_CORE_CLOCK_ENDS)] && $::env(SCAN_CORE_CLOCK_ENDS)
+                        && [llength $segments] > 1 && [lindex $clock_order 0] ne "clk" }]
+  if { $core_head } {
+    set core_segment [lindex $segments end]
+    set first [nearest_flop $flops $core_segment {} [pin_centre "scan_in\[$chain\]"]]
+    set segments [lreplace $segments end end [lsearch -all -inline -not -exact $core_segment $first]]
+    set segments [linsert $segments 0 [list $first]]
+  } else {
+    set first [nearest_flop $flops $segment {} [pin_centre "scan_in\[$chain\]"]]
+    set segments [lreplace $segments 0 0 [concat [list $first] [lsearch -all -inline -not -exact $segment $first]]]
+  }
   set segment [lindex $segments end]
   set skip $first_stages
   dict set skip $first 1

@@ -188,8 +188,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc centre { insts } {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set count [llength $insts]
+  return [list [ord::dbu_to_microns [expr { round($x / $count) }]] [ord::dbu_to_microns [expr { round($y / $count) }]]]
+}
+
 set lines {}
 set faults {}
+set leaf_groups {}
+set leaf_places {}
 set stall_count 0
 set leaf_count 0
 set worst_slack 1e30
@@ -241,6 +255,31 @@ foreach key [lsort -dictionary [dict keys $copies]] {
     append reach ", also [join [lsort -unique $units] { }]"
   }
   lappend lines [format "%-5s %-36s %3d  %13s  %s" $kind $copy [llength $members] [format_slack $slack] $reach]
+  if { $kind == "leaf" } {
+    dict set leaf_groups $copy [lsort -integer -unique $reached]
+    dict set leaf_places $copy [centre $members]
+  }
+}
+
+# Leaf distances
+# From the centre of each leaf's flops to the centre of each group it
+# reaches, in Manhattan distance
+set group_cells {}
+foreach inst [$block getInsts] {
+  set group [group_of $inst]
+  if { $group != {} && ![[$inst getMaster] isBlock] } {
+    dict lappend group_cells $group $inst
+  }
+}
+set distance_lines {}
+dict for { copy served } $leaf_groups {
+  lassign [dict get $leaf_places $copy] x y
+  set distances {}
+  foreach group $served {
+    lassign [centre [dict get $group_cells $group]] group_x group_y
+    lappend distances [format "%.1f um to group %d" [expr { abs($x - $group_x) + abs($y - $group_y) }] $group]
+  }
+  lappend distance_lines [format "%-36s at (%.1f, %.1f) um, %s" $copy $x $y [join $distances ", "]]
 }
 
 if { $built_groups != $groups } {
@@ -340,6 +379,11 @@ puts $report "planned: $planned_stall_copies stall copies, $planned_leaves leave
 puts $report ""
 puts $report [format "%-5s %-36s %3s  %13s  %s" kind register bits "setup slack" "groups reached (correlators)"]
 foreach line $lines {
+  puts $report $line
+}
+puts $report ""
+puts $report "leaf distances"
+foreach line $distance_lines {
   puts $report $line
 }
 puts $report ""
