@@ -110,26 +110,26 @@ early: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)-early
 
 # Whole sign-off from a clean checkout
-# Release 1.0's layout and our own checks on it come first. Then three chains
+# Release 1.0's layout and our own checks on it come first. Then four chains
 # run side by side, each sign-off run at SIGNOFF_JOBS jobs: release 1.0's
-# sign-off followed by the 1.6 GHz grade's layout, checks and sign-off, the
-# 1.1 ECO on 1.0's database with its checks and sign-off, and the
-# 128-correlator part's layout, checks and sign-off. Flow calls run one
+# sign-off, the 1.1 ECO on 1.0's database with its checks and sign-off, the
+# 128-correlator part's layout, checks and sign-off, and those of its 1.6 GHz
+# grade. Flow calls run one
 # at a time within a chain, since the flow's final report and GDS merge race
 # under make -j. The patched sources are made first, so that the chains find
-# them as they are. CHAIN_JOBS is the jobs of each chain's sign-off run: three
-# chains at four jobs leave three of 15 cores to the three sign-off processes.
-# At five jobs a chain, the one-run make signoff of commit b70085d peaked at
-# 46.8 GB used of 47 GB (run 10); lower it on a smaller machine.
+# them as they are. CHAIN_JOBS is the jobs of each chain's sign-off run. Three
+# chains at five jobs peaked at 46.8 GB used of 47 GB and at four jobs at
+# 35.8 GB (run 10), so four chains run at three; lower it on a smaller
+# machine.
 SIGNOFF_JOBS ?= 8
-CHAIN_JOBS ?= 4
-.PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative signoff-base-grade signoff-grade
+CHAIN_JOBS ?= 3
+.PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative signoff-grade
 signoff:
 	$(MAKE) -j1 PART=128 part-sources
 	$(MAKE) -j1 PART=1600 grade-sources
 	$(MAKE) -j1 PART=112 final
 	$(MAKE) -j1 PART=112 part-checks
-	$(MAKE) -j 3 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base-grade signoff-revision signoff-derivative
+	$(MAKE) -j 4 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base signoff-revision signoff-derivative signoff-grade
 
 part-checks:
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
@@ -148,9 +148,6 @@ signoff-derivative:
 	$(MAKE) -j1 PART=128 final
 	$(MAKE) -j1 PART=128 part-checks
 	$(MAKE) PART=128 signoff-base
-
-signoff-base-grade: signoff-base
-	$(MAKE) signoff-grade
 
 signoff-grade:
 	$(MAKE) -j1 PART=1600 final
