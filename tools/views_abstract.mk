@@ -9,9 +9,11 @@ $(VIEWS)/acq_engine.pins.csv: $(VIEWS_WORK)/acq_engine.def scripts/write_pin_ord
 	@mkdir -p $(@D)
 	python3 scripts/write_pin_order.py $< $@
 
-# The abstract against the outline of the layout settings, with a stand-in
-# of the capture memory in the notch
-ABSTRACT_OUTLINE := $(shell sed -n 's/^export DIE_AREA *= *//p' $(LAYOUT_CONFIG))
+# The abstract against the outline of the layout settings, or of the
+# settings that they include (the grade takes 2.0's), with a stand-in of the
+# capture memory in the notch
+ABSTRACT_CONFIGS := $(LAYOUT_CONFIG) $(addprefix layout/,$(shell sed -n 's/^include.*config/config/p' $(LAYOUT_CONFIG)))
+ABSTRACT_OUTLINE := $(shell for config in $(ABSTRACT_CONFIGS); do sed -n 's/^export DIE_AREA *= *//p' $$config; done | head -1)
 ABSTRACT_CHECK_DIR := $(VIEWS_WORK)/abstract_check
 ABSTRACT_CHECK = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef OUTLINE="$(ABSTRACT_OUTLINE)" \
     STAND_IN_LEF=$(ABSTRACT_CHECK_DIR)/capture_memory_stand_in.lef \
