@@ -12,11 +12,17 @@ FAST_LIBS = $(call FLOW_LIBRARIES,BC_NLDM_LIB_FILES)
 
 # SDC views
 # The project's constraints, read on the routed design with both corners
-# loaded and written out with every value resolved.
-$(VIEWS)/acq_engine.%.sdc: constraints/acq_engine.%.sdc scripts/write_sdc_view.tcl $(RELEASE_STAMP)
+# loaded and written out with every value resolved. The functional ones are
+# the part's own (the grade's at 625 ps).
+MODE_SDC_func := $(PART_SDC)
+MODE_SDC_shift := constraints/acq_engine.shift.sdc
+
+$(VIEWS)/acq_engine.func.sdc: $(MODE_SDC_func)
+$(VIEWS)/acq_engine.shift.sdc: $(MODE_SDC_shift)
+$(VIEWS)/acq_engine.%.sdc: scripts/write_sdc_view.tcl $(RELEASE_STAMP)
 	VIEW_SLOW_LIBS="$(SLOW_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS)" \
 	  VIEW_NETLIST=$(VIEW_RESULTS)/6_final.v VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef \
-	  VIEW_CONSTRAINTS=$< VIEW_SDC=$@ \
+	  VIEW_CONSTRAINTS=$(MODE_SDC_$*) VIEW_SDC=$@ \
 	  sta -threads $(TIMING_THREADS) -no_splash -exit scripts/write_sdc_view.tcl \
 	  > $(VIEWS_WORK)/sdc_view_$*.log 2>&1 || { tail $(VIEWS_WORK)/sdc_view_$*.log; exit 1; }
 	@tail -1 $(VIEWS_WORK)/sdc_view_$*.log
@@ -46,7 +52,7 @@ endef
 SDC_RESULTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,project view,\
     $(SDC_CHECK)/$(mode).$(corner).$(source).slack)))
 $(foreach mode,func shift,$(foreach corner,slow fast,\
-    $(eval $(call SDC_SESSION,$(SDC_CHECK),$(mode),$(corner),project,constraints/acq_engine.$(mode).sdc))\
+    $(eval $(call SDC_SESSION,$(SDC_CHECK),$(mode),$(corner),project,$(MODE_SDC_$(mode))))\
     $(eval $(call SDC_SESSION,$(SDC_CHECK),$(mode),$(corner),view,$(VIEWS)/acq_engine.$(mode).sdc))))
 
 .PHONY: check-sdc-views check-sdc-views-fault
