@@ -69,10 +69,34 @@ set out [open $::env(CHECK_OUT) w]
 puts $out "mode $::env(CHECK_MODE)"
 puts $out "corner $::env(CHECK_CORNER)"
 puts $out "source $source"
-if { [array exists ::clock_arrival::chosen] } {
+
+# Reference registers
+# Port delays count from a register nearest the mean clock arrival. The
+# view names one register for both corners, and a session of one corner may
+# choose another with the same mean but a wider early to late spread, which
+# moves the port slacks by the difference. Each session gives the arrival at
+# its references and the mean, so that the comparison can take it out.
+set references {}
+if { $source eq "project" } {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts $out "reference [join [split $key ,]]"
+    lassign [split $key ,] clock label
+    dict set references $clock $label
   }
+} else {
+  set channel [open $::env(CHECK_SDC)]
+  foreach { all clock label } [regexp -all -inline {set_input_delay -clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} [read $channel]] {
+    dict set references $clock $label
+  }
+  close $channel
+  source /opt/signoff/sdc.tcl
+}
+dict for { clock label } $references {
+  set mean [lindex [dict values [lindex [::clock_arrival::measure $clock] 2]] 0]
+  set vertex [lindex [[get_pins $label] vertices] 0]
+  set early [lindex [dict values [::clock_arrival::edges $vertex rise min]] 0]
+  set late [lindex [dict values [::clock_arrival::edges $vertex rise max]] 0]
+  puts $out [format "reference %s %s early %.3f late %.3f mean %.3f" $clock $label \
+    [sta::time_sta_ui $early] [sta::time_sta_ui $late] [sta::time_sta_ui $mean]]
 }
 
 # Port groups
