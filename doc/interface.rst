@@ -16,6 +16,17 @@ correlators (112 in 1.0 and 1.1, 128 in 2.0), which is also the number of
 code phases that one pass covers, and bits 11:8 give the function's
 revision (0 in 1.0, 1 in 1.1 and 2.0).
 
+Release 3.0 is 2.0 at a core clock of up to 1.6 GHz (625 ps), with 2.0's
+pins, registers and function. Its RTL is 2.0's, so INFO reads the same (128
+correlators, revision 1), and firmware cannot tell 3.0 from 2.0 by any
+register. Every count at the ports is in core cycles as in 2.0, with one
+exception: the pass overhead that the testbench measures at the ports
+includes the crossings to and from the register port, which take a fixed
+time in nanoseconds, so at 625 ps it comes out a few cycles higher. The
+testbench measured 33,165 to 33,176 cycles on the grade's RTL at 625 ps,
+against 33,165 to 33,172 on 2.0's at 680 ps (run 11). A pass is still
+shorter in time at the faster clock.
+
 Ports
 =====
 

@@ -41,3 +41,17 @@ acq_engine_128,setup_slack_ns,0.016322
 acq_engine_128,synth_cells,91581
 acq_engine_128,timed_endpoints,88058
 acq_engine_128,wire_length_um,492218
+acq_engine_128_1600,bench_pass_overhead_cycles,33169
+acq_engine_128_1600,cell_area_um2,15249.1
+acq_engine_128_1600,core_area_um2,73766.1
+acq_engine_128_1600,die_area_um2,74968.6
+acq_engine_128_1600,excepted_endpoints,626
+acq_engine_128_1600,exceptions,7
+acq_engine_128_1600,hold_slack_ns,0.008865
+acq_engine_128_1600,max_delays_ns,0.625
+acq_engine_128_1600,period_ns,0.625
+acq_engine_128_1600,power_mw,78.6937
+acq_engine_128_1600,setup_slack_ns,0.010453
+acq_engine_128_1600,synth_cells,93223
+acq_engine_128_1600,timed_endpoints,88076
+acq_engine_128_1600,wire_length_um,479277
