@@ -271,7 +271,7 @@ as it now stands has every fix.
      - medium
      - 365 ps, an SRAM read row and the right net in the plan.
      - ``make PART=1600 classes-6_final``, classes SRAM inputs and SRAM
-       read (run 11).
+       read (run 14).
    * - G2
      - The stream port budget (335 ps against 306 ps spent in run 10)
        contradicted the table's -41.2 ps. It left out that the sequencer's
@@ -280,7 +280,7 @@ as it now stands has every fix.
      - medium
      - The budget is taken against the capture clock, 285.8 ps, which
        gives run 10's -41.2 ps and trial A0's +9.5 ps.
-     - ``make PART=1600 classes-6_final``, class stream ports (run 11).
+     - ``make PART=1600 classes-6_final``, class stream ports (run 14).
    * - G3
      - The stall estimate assumed about 50 ps clock-to-output (76.5 to
        118.7 ps at SS in trial A0) and quoted leaf to group slacks as the
@@ -288,7 +288,7 @@ as it now stands has every fix.
      - medium
      - About 475 ps of wire and gates, and the stall copies' own slack from
        the reach report (+83.4 ps in trial A0).
-     - ``make PART=1600 reach`` (run 11).
+     - ``make PART=1600 reach`` (run 14).
    * - G4
      - The plan put the leaves about 25 um from their groups. The fence
        lies about 25 um across and 45 um along the SRAMs from each group's
@@ -297,7 +297,7 @@ as it now stands has every fix.
      - low
      - Both distances restated. The reach report now gives each leaf's
        distance to its two groups.
-     - ``make PART=1600 reach``, leaf distances (run 11).
+     - ``make PART=1600 reach``, leaf distances (run 14).
    * - G5
      - The plan expected the pass overhead to equal 2.0's. The bench counts
        core cycles up to a ``reg_clk`` edge, and the crossings take a fixed
@@ -315,15 +315,17 @@ as it now stands has every fix.
      - medium
      - A hold budget of +3 ps at FF in the flow's report on every path. The
        first layout with leaf fences missed it by 22 to 30 ps on
-       ``scan_in`` into ``reg_clk`` flops at the chain heads, and the chains
-       now start on a core-clock flop (run 11).
+       ``scan_in`` into ``reg_clk`` flops at the chain heads (run 12), and
+       the chains now start on a core-clock flop (run 14, +8.85 ps at FF in
+       the flow, +8.87 ps in sign-off).
      - ``make PART=1600 check-flow`` and sign-off hold at FF in both modes.
    * - G7
      - The grid fallback (M8 and M9 at 20 um) would thin M8, which is at
        10.8 um, and move the M9 straps off 2.0's bumps and the abstract.
      - medium
      - Straps added only at 2.0's bump positions, or M7 and M8 widened, so
-       that 2.0's bump list and abstract hold. Not needed (run 11).
+       that 2.0's bump list and abstract hold. Not needed: 2.69% and 2.52%
+       in sign-off (run 14).
      - Sign-off drop on 2.0's bump list, and the drop-in check of the
        abstract.
    * - G8
@@ -331,7 +333,7 @@ as it now stands has every fix.
        ceiling of 15%.
      - low
      - Bound at 15%: 5.5 mW of leakage, 81.6 mW, drop 2.80% and 2.63%.
-     - Sign-off power and drop (run 11).
+     - Sign-off power and drop (run 14: 78.7 mW, 2.48 mW of leakage).
    * - G9
      - The rotation to FFT path has six full-adder cells, not eight. The
        +21.4 ps path quoted for the peak class starts in the FFT and counts
@@ -341,4 +343,4 @@ as it now stands has every fix.
      - low
      - Figures corrected, and the peak and formatter rows of run 10 given
        as not listed.
-     - ``make PART=1600 classes-6_final`` (run 11).
+     - ``make PART=1600 classes-6_final`` (run 14).

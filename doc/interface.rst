@@ -24,7 +24,7 @@ exception: the pass overhead that the testbench measures at the ports
 includes the crossings to and from the register port, which take a fixed
 time in nanoseconds, so at 625 ps it comes out a few cycles higher. The
 testbench measured 33,165 to 33,176 cycles on the grade's RTL at 625 ps,
-against 33,165 to 33,172 on 2.0's at 680 ps (run 11). A pass is still
+against 33,165 to 33,172 on 2.0's at 680 ps (runs 10 and 14). A pass is still
 shorter in time at the faster clock.
 
 Ports

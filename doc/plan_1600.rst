@@ -18,7 +18,7 @@ Releases 1.0, 1.1 and 2.0 are not changed.
 This plan gives each timing class of run 10 its budget at 625 ps and its fix,
 then the stall, the reach, the pass overhead, the threshold mix, power and
 drop, and utilization. Figures named "run 10" are from that run's routed
-2.0 at 680 ps. Figures named "trial A0" are from one layout of 2.0's RTL,
+2.0 at 680 ps. Figures named "trial A0" (run 11) are from one layout of 2.0's RTL,
 unchanged, on this grade's settings before its own fixes: synthesis at
 625 ps, 2.0's outline and pins, floorplan to GDS (``make PART=1600 final``,
 eight threads), read by the flow's report and by the class report
@@ -31,7 +31,9 @@ What carries over from 2.0
 
 * RTL: revision 1.1's patch and the part's patch (``part128/rtl.patch``),
   then the grade's own patch, ``part1600/rtl.patch``. ``rtl/``, ``eco/``
-  and ``part128/`` do not change.
+  and ``part128/`` do not change. The grade's patch is empty, because no
+  class needed the RTL stages held in reserve below (runs 11 and 14), so the
+  grade's RTL is 2.0's.
 * Outline: ``DIE_AREA`` and ``CORE_AREA`` of ``layout/config_128.mk``, which
   ``layout/config_1600.mk`` includes.
 * Pins: ``layout/pins_128.csv``, written by ``scripts/write_pin_list.py``

@@ -151,3 +151,43 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 37,935
      - SIGNOFF PASS for 1.0, 1.1 and 2.0 in one make signoff (142.9 min, exit 0); DEFs and figures as the run of b70085d; memory peaked at 35.8 GB
+   * - `11 <11-grade-trial.rst>`_
+     - 8e2cf76 less three layout settings
+     - 2.0's RTL and scripts at 625 ps (1.6 GHz grade, trial A0), routed; sign-off timing group only
+     - +8.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     -
+     - every class met after the flow's repair at 625 ps; no RTL stage needed; flow hold +2.78 ps at FF
+   * - `12 <12-grade-leaf-fences.rst>`_
+     - aec6298 in part
+     - grade with the first leaf fences and output port buffers, routed (flow figures)
+     - +2.2
+     - 0
+     - -22.4 (flow, FF)
+     - 1
+     - 0
+     -
+     - failed: leaves' inverters left in the front-end fence, scan_in hold at reg_clk chain heads, one track of overflow
+   * - `13 <13-grade-scan-in.rst>`_
+     - aec6298 in part
+     - grade with scan_in out of functional setup in the flow, routed (flow figures)
+     - +7.7
+     - 0
+     - +9.2 (flow, FF)
+     - 0
+     - 0
+     -
+     - rejected: sign-off times scan_in into SI pins in functional mode, -123.4 ps there
+   * - `14 <14-grade.rst>`_
+     - c419a73
+     - grade with leaf fences, port buffers and core-clock chain heads; own checks, views, whole sign-off with --record
+     - +10.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 38,236
+     - SIGNOFF PASS for acq_engine_128_1600 (29 checks, 69.6 min); drop 2.69%, 78.7 mW; leaves 39 to 75 um from their groups; no model arc pessimistic over 2 ps
