@@ -73,9 +73,8 @@ Closed:
 - the 1.6 GHz grade: plan and its review (rows G1 to G9), layout on 2.0's outline and pins
   (drop-in check of the abstract), own checks, views, a whole sign-off with the record rows
   (run 14); CI lays it out and checks it
-- one `make signoff` of a fresh clone passed all three configurations, with the three
-  DEFs byte for byte those of the releases: b70085d in 115 min, and 81bbb5a (four jobs
-  a chain, peak memory 35.8 GB) in 143 min (run 10)
+- one `make signoff` of a fresh clone of c419a73 passed all four configurations in 117 min,
+  with the DEFs of 1.0, 1.1 and 2.0 byte for byte those of the releases (run 15)
 
 Open:
 - Release 3.0: one `make signoff` of a clean checkout with all four configurations, then
@@ -109,8 +108,9 @@ their versions and the step each runs. Results go to `build/`, which is not comm
     make views            # hand-off views of 1.1 (RELEASE=1.0 for 1.0), read back by view-checks
     make signoff          # all four configurations from a clean checkout, own checks and whole sign-off
 
-With three configurations `make signoff` took 143 min and up to 35.8 GB on 15 cores at four
-jobs a chain (run 10). It now runs four chains at three jobs each (`CHAIN_JOBS`).
+`make signoff` runs four chains at three sign-off jobs each (`CHAIN_JOBS`). On a fresh
+clone of c419a73 it took 117 min on 15 cores, and memory peaked at 44.5 GB of 47 GB
+(run 15); lower `CHAIN_JOBS` on a smaller machine.
 
 `PART=128` on any of these (except `eco`) works on the 128-correlator part of release 2.0,
 in `build/acq_engine_128`, and `PART=1600` on its 1.6 GHz grade (release 3.0), in
