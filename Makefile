@@ -111,25 +111,28 @@ early: $(LAYOUT_RESULTS)/3_place.def
 
 # Whole sign-off from a clean checkout
 # Release 1.0's layout and our own checks on it come first. Then four chains
-# run side by side, each sign-off run at SIGNOFF_JOBS jobs: release 1.0's
-# sign-off, the 1.1 ECO on 1.0's database with its checks and sign-off, the
-# 128-correlator part's layout, checks and sign-off, and those of its 1.6 GHz
-# grade. Flow calls run one
-# at a time within a chain, since the flow's final report and GDS merge race
-# under make -j. The patched sources are made first, so that the chains find
-# them as they are. CHAIN_JOBS is the jobs of each chain's sign-off run. Three
-# chains at five jobs peaked at 46.8 GB used of 47 GB and at four jobs at
-# 35.8 GB (run 10), so four chains run at three; lower it on a smaller
-# machine.
+# run, at most three at a time, each sign-off run at SIGNOFF_JOBS jobs:
+# release 1.0's sign-off, the 1.1 ECO on 1.0's database with its checks and
+# sign-off, the 128-correlator part's layout, checks and sign-off, and those
+# of its 1.6 GHz grade. Release 1.0's chain, the one without a layout step,
+# goes last. Flow calls run one at a time within a chain, since the flow's
+# final report and GDS merge race under make -j. The patched sources are
+# made first, so that the chains find them as they are. Memory decides the
+# counts: each sign-off run's own process held about 7 GB besides its jobs.
+# Three chains at five jobs peaked at 46.8 GB used of 47 GB and at four jobs
+# at 35.8 GB (run 10); four chains at three jobs peaked at 44.5 GB once and
+# were killed by the out-of-memory handler the next time (run 16). So three
+# chains run at four jobs; lower CHAIN_JOBS on a smaller machine.
 SIGNOFF_JOBS ?= 8
-CHAIN_JOBS ?= 3
+CHAIN_JOBS ?= 4
+CHAINS ?= 3
 .PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative signoff-grade
 signoff:
 	$(MAKE) -j1 PART=128 part-sources
 	$(MAKE) -j1 PART=1600 grade-sources
 	$(MAKE) -j1 PART=112 final
 	$(MAKE) -j1 PART=112 part-checks
-	$(MAKE) -j 4 PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-base signoff-revision signoff-derivative signoff-grade
+	$(MAKE) -j $(CHAINS) PART=112 SIGNOFF_JOBS=$(CHAIN_JOBS) signoff-revision signoff-derivative signoff-grade signoff-base
 
 part-checks:
 	$(MAKE) check-floorplan check-flow checks CHECK_STAGE=6_final
