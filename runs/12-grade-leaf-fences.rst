@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 12: leaf fences and output port buffers
-==========================================
+===========================================
 
 The first layout with the grade's own settings added a fence for each
 broadcast leaf at the band edge between its pair of SRAMs (four rows high,

@@ -1,6 +1,6 @@
-=====================================================
+===========================================================
 Run 13: scan inputs left out of functional setup (rejected)
-=====================================================
+===========================================================
 
 With the leaves' inverters in their fences and the fences twelve rows high,
 we tried to give the hold repair room on the ``scan_in`` paths by not

@@ -1,6 +1,6 @@
-====================================
+=========================================
 Run 14: the grade laid out and signed off
-====================================
+=========================================
 
 The grade's layout as committed in aec6298 (and unchanged to c419a73):
 2.0's RTL at 625 ps on 2.0's outline and pins, the leaf fences twelve rows
