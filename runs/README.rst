@@ -191,3 +191,23 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 38,236
      - SIGNOFF PASS for acq_engine_128_1600 (29 checks, 69.6 min); drop 2.69%, 78.7 mW; leaves 39 to 75 um from their groups; no model arc pessimistic over 2 ps
+   * - `15 <15-grade-make-signoff.rst>`_
+     - c419a73
+     - one make signoff of a fresh clone, all four configurations (grade's layout of run 14)
+     - +10.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 38,236
+     - SIGNOFF PASS for all four in 117.3 min, DEFs unchanged; memory peak 44.5 GB; grade's views pass
+   * - `16 <16-release-3.0.rst>`_
+     - a8d2182
+     - release 3.0: make signoff of a fresh clone, release run of the grade, its views
+     - +10.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 38,236
+     - SIGNOFF PASS for all four in one make signoff (267.2 min, peak 45.3 GB at three chains of four jobs), DEFs unchanged; grade --release PASS (30 checks, 102.4 min); views pass; release 3.0

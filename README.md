@@ -24,7 +24,7 @@ the [integration notes](doc/integration.rst) its use in a chip, and [runs/](runs
 | 1.0 | 1c8eb75 | the design as frozen at RTL freeze (commit 40f6844) | run 08 |
 | 1.1 | 2e4d457 | a metal-only ECO of the 1.0 routed database: ABORTED and NOT_STARTED raise `reg_irq`, INFO[11:8] reads the revision | run 09 |
 | 2.0 | 1b1a13a | the 1.1 function at 128 correlators on its own layout (`PART=128`) | run 10 |
-| 3.0 | not yet released | 2.0's function at 625 ps (`PART=1600`), dropping into 2.0's outline and pins | run 14 (grade alone); run 15 open |
+| 3.0 | a8d2182 | 2.0's function at 625 ps (`PART=1600`), dropping into 2.0's outline and pins | run 16 (layout of run 14) |
 
 Releases are named by commit, with no tag. Revision 1.1 lives in `eco/` (RTL and bench
 patches and the ECO stage), and `rtl/`, `tb/` and the constraints stay those of 1.0.
@@ -38,12 +38,11 @@ INFO[7:0] reads 112 or 128. The 1.6 GHz grade adds `part1600/` (an empty RTL pat
 ## Status
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS
-counts as signed off. Releases 1.0 to 2.0 have it, and so has the grade's layout on its own
-(run 14); one `make signoff` of a clean checkout with all four configurations is still open
-(run 15). Figures are its own unless a command is named (with `PART=128` for 2.0 and
-`PART=1600` for 3.0).
+counts as signed off. All four releases have it, each in one `make signoff` of a fresh clone
+of a8d2182, and release 3.0 also in a release run (run 16). Figures are its own unless a
+command is named (with `PART=128` for 2.0 and `PART=1600` for 3.0).
 
-| Target | Limit | 1.0 (run 08, 1c8eb75) | 1.1 (run 09, 2e4d457) | 2.0 (run 10, 1b1a13a) | 3.0 (run 14, c419a73) |
+| Target | Limit | 1.0 (run 08, 1c8eb75) | 1.1 (run 09, 2e4d457) | 2.0 (run 10, 1b1a13a) | 3.0 (runs 14 and 16, a8d2182) |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV | 680 ps (625 ps for 3.0), slack >= 0 | +19.0 ps func, +4.54 ns shift | +19.0 ps func, +4.54 ns shift | +16.3 ps func, +4.58 ns shift | +10.5 ps func at 625 ps, +4.56 ns shift |
 | hold at SS, TT and FF | slack >= 0 | +8.6 ps (FF) | +8.6 ps (FF) | +7.7 ps (FF) | +8.9 ps (FF) |
@@ -73,12 +72,16 @@ Closed:
 - the 1.6 GHz grade: plan and its review (rows G1 to G9), layout on 2.0's outline and pins
   (drop-in check of the abstract), own checks, views, a whole sign-off with the record rows
   (run 14); CI lays it out and checks it
-- one `make signoff` of a fresh clone of c419a73 passed all four configurations in 117 min,
-  with the DEFs of 1.0, 1.1 and 2.0 byte for byte those of the releases (run 15)
+- release 3.0: one `make signoff` of a fresh clone of a8d2182 passed all four configurations,
+  with the DEFs of 1.0, 1.1 and 2.0 byte for byte those of the releases, then
+  `signoff run --release` on `acq_engine_128_1600` and the grade's views and view checks
+  passed on that build (run 16); an earlier `make signoff` of c419a73 passed too (run 15)
 
 Open:
-- Release 3.0: one `make signoff` of a clean checkout with all four configurations, then
-  `signoff run --release` on `acq_engine_128_1600` and its views (run 15).
+- Memory in `make signoff`: three chains at four jobs peaked at 45.3 GB of the machine's
+  47 GB (run 16, with both 128-correlator parts), not well under it; four chains at three
+  jobs were killed by the out-of-memory handler. Lower `CHAIN_JOBS` or `CHAINS` for margin,
+  at the cost of time.
 - Power and IR drop rest on typical-only SRAM views, and the GDS has no SRAM layout.
 - DRC samples 141 of the die's 704 windows (157 of 782 for 2.0 and 3.0).
 - Eight model arcs are pessimistic by over 2 ps in 1.0 and 1.1, up to 21.5 ps
@@ -108,9 +111,9 @@ their versions and the step each runs. Results go to `build/`, which is not comm
     make views            # hand-off views of 1.1 (RELEASE=1.0 for 1.0), read back by view-checks
     make signoff          # all four configurations from a clean checkout, own checks and whole sign-off
 
-`make signoff` runs four chains at three sign-off jobs each (`CHAIN_JOBS`). On a fresh
-clone of c419a73 it took 117 min on 15 cores, and memory peaked at 44.5 GB of 47 GB
-(run 15); lower `CHAIN_JOBS` on a smaller machine.
+`make signoff` runs four chains, at most three at a time (`CHAINS`), each sign-off run at
+four jobs (`CHAIN_JOBS`). On a fresh clone of a8d2182 it took 267 min on 15 cores, and memory
+peaked at 45.3 GB of 47 GB (run 16); lower `CHAIN_JOBS` or `CHAINS` on a smaller machine.
 
 `PART=128` on any of these (except `eco`) works on the 128-correlator part of release 2.0,
 in `build/acq_engine_128`, and `PART=1600` on its 1.6 GHz grade (release 3.0), in
@@ -127,5 +130,6 @@ part and its 1.6 GHz grade the bench, synthesis, layout to GDS, flow report, equ
 floorplan and scan check and early sign-off. Release 1.0's views, the two parts' other own
 checks and views, and the whole sign-off are left to `make views RELEASE=1.0`,
 `make PART=128 part-checks views view-checks`, the same with `PART=1600`, and `make signoff`.
-On a clean clone of 7cd60c0 with an empty HOME it passed 30 of 30 steps in 935 s.
+On a clean clone of c3ce273 with an empty HOME it passed 30 of 30 steps in 1,164 s, beside
+the end of a sign-off run (run 16).
 It ends with a line `N passed, N failed`.
