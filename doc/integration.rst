@@ -358,10 +358,14 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 active low and asynchronous at the pins. Each is synchronized to its own
 clock by two flops, for assertion and for release, and both clocks must run
-while a reset is held, for at least four cycles of that reset's clock. The
-details are in the specification, section Clocks, resets and modes.
+while a reset is held, for at least four cycles of that reset's clock.
+``reg_rst_n`` also has a synchronizer on ``clk`` in the sequencer, so that
+the core sees a port reset at once. Its path to ``clk`` is cut in the
+constraints, and the chip needs no timing for it. The details are in the
+specification, section Clocks, resets and modes.
 
-The two resets may be used apart. ``rst_n`` alone ends a running pass. The
+The two resets may be used apart or together, in any order and of any
+length from four cycles. ``rst_n`` alone ends a running pass. The
 register port then reports the core as not ready and the pass as aborted,
 and it keeps its configuration and last results. ``reg_rst_n`` alone returns
 the configuration, flags and result copies to their defaults and drops a

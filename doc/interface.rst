@@ -153,9 +153,11 @@ Register port
 The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a
 write, ``reg_wdata``, and holds all four until the transfer. The transfer
 takes place on the ``reg_clk`` edge at which ``reg_req`` and ``reg_ack`` are
-both high. ``reg_ack`` is high for one cycle a transfer, at the earliest in
-the cycle after ``reg_req`` is first seen, and for a read ``reg_rdata`` holds
-the data in that cycle. After the transfer the requester may drop
+both high. ``reg_ack`` is high for one cycle a transfer, and for a read
+``reg_rdata`` holds the data in that cycle. Outside a port reset, every
+request other than a configuration write in the start window is acknowledged
+in the cycle after ``reg_req`` is first seen. A read returns the value that
+the register held in the cycle before ``reg_ack`` rises. After the transfer the requester may drop
 ``reg_req`` or present the next request at once. Writes take effect at the
 transfer. Addresses that the map does not list read as zero and ignore
 writes, and they are acknowledged like any other.
@@ -190,7 +192,7 @@ Register map
      - BLOCKS
      - R/W
      - 0x07
-     - 7:0 blocks per pass minus one; a write below 7 stores 7
+     - 7:0 blocks per pass minus one; bits 7:0 below 7 store 7
    * - 0x10
      - SHIFT
      - R/W
@@ -230,7 +232,7 @@ Register map
      - BIT_EDGE
      - R/W
      - 0
-     - 4:0 first block of a new bit; a write above 19 stores 19
+     - 4:0 first block of a new bit; bits 4:0 above 19 store 19
    * - 0x30
      - ROT_FREQ
      - R/W
@@ -279,9 +281,9 @@ The flags that raise ``reg_irq`` are given under `Interrupt`_.
    * - START_REFUSED
      - START was written while BUSY was 1 or CORE_READY was 0
    * - NOT_STARTED
-     - the core dropped an accepted start, because the request fell during its configuration copy, or a core reset arrived before the core acknowledged
+     - an accepted start was dropped, because a core reset arrived before the core's acknowledge reached the port, or a port reset arrived before the core's check
    * - CORE_READY
-     - the core is out of reset
+     - the core is out of reset and has seen the port's echo of it; after a core reset it reads 1 again at most 11 ``reg_clk`` cycles plus 9 ``clk`` cycles after ``rst_n`` is released, which is 13 ``reg_clk`` cycles at the rated clocks
    * - ABORTED
      - a core reset ended a running pass
 
@@ -295,7 +297,8 @@ acknowledge reaches the port. A configuration write in that window is not
 refused: its ``reg_ack`` is withheld until the window closes, which takes
 under ten ``reg_clk`` cycles, and the write then lands for the next pass. A
 START write that is not accepted sets START_REFUSED, raises no request and
-opens no window, so later writes are never blocked by it.
+opens no window, so later writes are never blocked by it. IRQ_ENABLE takes
+the written value whether or not START is accepted.
 
 The core copies the configuration, checks the request again four core
 cycles later, acknowledges it and starts the pass. It keeps its copy until
@@ -327,18 +330,22 @@ Where requests meet
      - the previous pass's results
    * - DONE cleared in the cycle in which a pass completes
      - the order is free; the write clears the flag only if it transfers after the flag was set
-   * - core reset (``rst_n``) in mid-pass
-     - the pass ends, ``s_axis_tready`` falls, BUSY falls, CORE_READY reads 0 until the reset is released, ABORTED is set; configuration and results are kept
-   * - core reset while a start is pending
-     - the request is dropped, BUSY falls and NOT_STARTED is set
+   * - START in the cycle in which a pass completes
+     - the order is free; START is accepted only if it transfers after BUSY has fallen
+   * - core reset (``rst_n``) in mid-pass, of any length from four ``clk`` cycles
+     - the pass ends and ``s_axis_tready`` falls; CORE_READY reads 0, and in the next cycle BUSY falls and ABORTED is set, together; configuration and results are kept
+   * - core reset while a start is pending, of any length from four ``clk`` cycles
+     - the request is dropped and no pass runs; the port clears BUSY and sets NOT_STARTED in the same cycle
    * - port reset (``reg_rst_n``) in mid-pass
      - configuration, flags, IRQ_ENABLE and results return to their defaults; the running pass goes on with its copy, and when it completes DONE is set and the results appear as usual
    * - port reset after the core is done
      - after the reset DONE is set again and the last results are copied again, since the core still holds them
    * - port reset between START and the core's acknowledge
-     - the request is dropped; if the core had already copied, its check sees the request gone, it aborts without starting and NOT_STARTED is set once the port is out of reset
-   * - both resets together
-     - both sides return to their reset state; no pass runs
+     - the request is dropped; if the core had already taken it, its check drops it and, once the port is out of reset, the port clears BUSY and sets NOT_STARTED in the same cycle; until the core's check, BUSY may read 1 and a START may be refused; a START that is accepted runs with its own configuration
+   * - port reset after a dropped start
+     - the flags return to their defaults, and NOT_STARTED is not set again
+   * - both resets together, or power-up, released in either order
+     - both sides return to their reset state; no pass runs and no flag is set
    * - request in the cycle after ``reg_rst_n`` is released
      - held by the requester; ``reg_ack`` stays low until the reset has passed the synchronizer (two ``reg_clk`` edges) and the transfer completes after that
    * - beat offered in the cycle after ``rst_n`` is released

@@ -488,6 +488,10 @@ Clocks, resets and modes
      - 5 ns, asynchronous to ``clk``
      - 10 ns, in phase with ``clk``
 
+Either clock may run slower than its rated period, at any ratio. The cycle
+counts given (the window of under ten ``reg_clk`` cycles, the pass overhead)
+hold at the rated periods.
+
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` only
 ``test_mode`` is held, at 1, which bypasses the reset synchronizers.
 ``scan_en`` drives the clock gates' test enable and the scan flops, and stays
@@ -516,8 +520,9 @@ A core reset alone aborts a running pass. The register port then reports the
 core as not ready and flags the pass as aborted, and keeps its configuration
 and last results. A port reset alone returns the configuration registers,
 flags and result copies to their defaults, drops a start request that the
-core has not yet acknowledged, and leaves a running pass alone. The exact
-outcomes are tabled in doc/interface.rst.
+core has not yet acknowledged, and leaves a running pass alone. Either reset may be used alone or with the
+other, in any order and of any length from four cycles. The exact outcomes
+are tabled in the interface specification (Where requests meet).
 
 Crossings
 ---------
@@ -534,22 +539,56 @@ Crossings
    * - configuration
      - port to core
      - held stable by the port from the request until the core's acknowledge, copied by the core after its synchronized request
-   * - start acknowledge, core ready, busy, done, not-started
+   * - start acknowledge, busy, done, not-started
      - core to port
      - two-flop synchronizers
+   * - core up, core ready
+     - core to port
+     - two-flop synchronizers, in a handshake with the echo
+   * - echo of core up
+     - port to core
+     - two-flop synchronizer
    * - results
      - core to port
      - held by the core while done is high, copied by the port after its synchronized done
    * - ``rst_n``, ``reg_rst_n``
      - pins to each domain
      - two-flop reset synchronizers
+   * - ``reg_rst_n`` and the port's synchronized reset
+     - port to core
+     - two-flop synchronizers in the sequencer
 
 The core copies the configuration on the cycle after its synchronized
-request rises, then waits four cycles and samples the request again. A port
-reset that clears the request within one core cycle of the copy is therefore
-seen at the check, and the core aborts and reports the pass as not started.
-Every crossing path is bounded to one core period (680 ps) in the
-constraints, so that the check's four cycles cover the routing delay.
+request rises, then waits four cycles and samples the request again. If the
+request has fallen, or the core has seen a port reset in those cycles, it
+drops the request and reports the pass as not started. Every crossing path
+is bounded to one core period (680 ps) in the constraints, so that the
+check's four cycles cover the routing delay.
+
+A reset of either side may be shorter than a cycle of the other clock, so
+neither side learns of it from a level that the reset alone drives. After a
+core reset the core holds core up low until the port's echo of it, which the
+port registers from its own synchronizer, has come back low. The port has
+then seen the reset, however short it was, and has dropped its request and
+set ABORTED or NOT_STARTED. The core then raises core up, and raises core
+ready once the echo has come back high. The port accepts a START only while
+it sees both high, so a request that the core takes after a reset was always
+raised after the port had seen that reset. A second core reset before the
+echo has returned merges with the first. The echo has no reset, so a port
+reset leaves the handshake alone.
+
+The core sees the port's reset through its own synchronizers, one on
+``reg_rst_n`` and one on the port's synchronized reset. The pin covers the
+time before the port's logic has been reset, and the port's reset covers the
+time after the pin is released, until the port's logic is out of reset.
+After its own reset the core takes no request until it has seen the port out
+of reset, because with both resets together, or at power-up, the port's
+request and configuration may not yet have been reset. A core that is
+already running takes a request during a port reset as before, and its check
+then drops it. The core clears its not-started level while it sees a port
+reset and raises it only after the port is out of reset, and the port keeps
+no reset on the register that finds the level's rise. The port therefore
+counts each dropped start once, including one that its own reset caused.
 
 Floorplan
 =========

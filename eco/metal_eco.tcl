@@ -54,15 +54,23 @@ proc master_of { iterm } {
   return [[[$iterm getInst] getMaster] getName]
 }
 
-# Output of an inverter that the net drives
-proc inverted { net } {
+# Output of an inverter that the net drives, or "" where there is none
+proc inverter_output { net } {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [string match INV* [[$inst getMaster] getName]] && [$iterm isInputSignal] } {
       return [pin_net $inst Y]
     }
   }
-  fail "no inverter on [$net getName]"
+  return ""
+}
+
+proc inverted { net } {
+  set output [inverter_output $net]
+  if { $output eq "" } {
+    fail "no inverter on [$net getName]"
+  }
+  return $output
 }
 
 proc spare { name } {
@@ -172,22 +180,20 @@ if { ![string match INV* [[$info_inverter getMaster] getName]] } {
 set read_8_low [pin_net $info_inverter A]
 set read_4 [pin_net $rdata_4 D]
 
-# Word address bits after their port buffers
+# Word address bits at the ports
+# Placement may buffer or invert a port more than once, so the search starts
+# at the port nets and evaluates whatever the router left behind them.
 foreach bit { 2 3 4 5 6 7 } {
   set bterm [$block findBTerm "reg_addr\[$bit\]"]
   if { $bterm eq "NULL" } {
     fail "no port reg_addr\[$bit\]"
   }
-  set loads [[$bterm getNet] getITerms]
-  if { [llength $loads] != 1 || ![string match BUF* [master_of [lindex $loads 0]]] } {
-    fail "reg_addr\[$bit\] has no single port buffer"
-  }
-  set address([[pin_net [[lindex $loads 0] getInst] Y] getName]) $bit
+  set address([[$bterm getNet] getName]) $bit
 }
 
 # INFO select
 # The read mux already decodes word address zero. We find that net by its
-# function: every net up to four gates behind the address buffers is
+# function: every net up to five gates behind the address ports is
 # evaluated from the cells' Liberty functions for all 64 word addresses.
 foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
@@ -247,7 +253,7 @@ proc net_value { net word depth } {
 
 set candidates {}
 set front [array names address]
-for { set level 0 } { $level < 4 } { incr level } {
+for { set level 0 } { $level < 5 } { incr level } {
   set next {}
   foreach name $front {
     foreach load [[$block findNet $name] getITerms] {
@@ -276,7 +282,7 @@ foreach name $candidates {
   set net [$block findNet $name]
   set table {}
   for { set word 0 } { $word < 64 } { incr word } {
-    set value [net_value $net $word 6]
+    set value [net_value $net $word 7]
     if { $value eq "" } {
       break
     }
@@ -289,18 +295,25 @@ foreach name $candidates {
   }
 }
 if { $info_select eq "" && $info_select_low eq "" } {
-  fail "no net behind the address buffers decodes word address zero ([llength $candidates] nets evaluated)"
+  fail "no net behind the address ports decodes word address zero ([llength $candidates] nets evaluated)"
 }
 puts "eco: INFO select [expr { $info_select eq "" ? "none" : [$info_select getName] }],\
   inverted [expr { $info_select_low eq "" ? "none" : [$info_select_low getName] }],\
-  among [llength $candidates] nets behind the address buffers"
+  among [llength $candidates] nets behind the address ports"
 
 # The register port's own spare cluster
 set home spare_register_port_0
 
 # Interrupt: done OR aborted OR not_started
+# Where no inverter already gives aborted, the second NOR of the cluster
+# does, with both inputs on the flop's QN.
+set aborted_true [inverter_output [pin_net $aborted QN]]
+if { $aborted_true eq "" } {
+  set aborted_true [place_gate [spare ${home}_nor2_1] \
+    [list A [pin_net $aborted QN] B [pin_net $aborted QN]] eco_irq_aborted]
+}
 set flags_low [place_gate [spare ${home}_nor2_0] \
-  [list A $done_true B [inverted [pin_net $aborted QN]]] eco_irq_done_aborted_n]
+  [list A $done_true B $aborted_true] eco_irq_done_aborted_n]
 set flags [place_gate [spare ${home}_nand2_0] \
   [list A $flags_low B [pin_net $not_started QN]] eco_irq_flags]
 reconnect $irq_gate $done_pin $flags

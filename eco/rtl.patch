@@ -1,6 +1,6 @@
 --- a/rtl/acq_regs.sv
 +++ b/rtl/acq_regs.sv
-@@ -69,6 +69,10 @@
+@@ -72,6 +72,10 @@
    localparam logic [5:0] ADDR_POWER_SUM_LOW  = 6'h12;
    localparam logic [5:0] ADDR_POWER_SUM_HIGH = 6'h13;
  
@@ -10,8 +10,8 @@
 +
    // Core status crossings
    logic ack_sync;
-   logic ready_sync;
-@@ -227,7 +231,7 @@
+   logic up_sync;
+@@ -245,7 +249,7 @@
      if (rst)
        reg_irq <= 1'b0;
      else
@@ -20,12 +20,12 @@
    end
  
    // Configuration
-@@ -295,7 +299,7 @@
+@@ -313,7 +317,7 @@
  
    always_comb begin
      case (word)
 -      ADDR_INFO:           read_value = 32'(NUM_CORRELATORS);
 +      ADDR_INFO:           read_value = {20'd0, REVISION, 8'(NUM_CORRELATORS)};
        ADDR_CONTROL:        read_value = {30'd0, irq_enable, 1'b0};
-       ADDR_STATUS:         read_value = {26'd0, aborted_flag, ready_sync, not_started_flag,
+       ADDR_STATUS:         read_value = {26'd0, aborted_flag, core_ok, not_started_flag,
                                           refused_flag, done_flag, busy_flag};

@@ -36,13 +36,15 @@ module acq_engine #(
   logic core_rst_handshake;
   logic port_rst;
   logic port_rst_handshake;
+  logic port_rst_tree;
 
   acq_reset_sync u_core_reset_sync (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .rst_handshake (core_rst_handshake),
-    .rst           (core_rst)
+    .rst           (core_rst),
+    .rst_tree      ()
   );
 
   acq_reset_sync u_port_reset_sync (
@@ -50,7 +52,8 @@ module acq_engine #(
     .rst_n         (reg_rst_n),
     .test_mode     (test_mode),
     .rst_handshake (port_rst_handshake),
-    .rst           (port_rst)
+    .rst           (port_rst),
+    .rst_tree      (port_rst_tree)
   );
 
   // Register port
@@ -69,7 +72,9 @@ module acq_engine #(
   logic [23:0] rot_freq;
   logic [23:0] rot_rate;
 
+  logic        up_echo;
   logic        start_ack;
+  logic        core_up;
   logic        core_ready;
   logic        core_busy;
   logic        core_done;
@@ -93,6 +98,7 @@ module acq_engine #(
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .reg_irq          (reg_irq),
+    .up_echo          (up_echo),
     .start_request    (start_request),
     .blocks           (blocks),
     .shift            (shift),
@@ -108,6 +114,7 @@ module acq_engine #(
     .rot_freq         (rot_freq),
     .rot_rate         (rot_rate),
     .core_start_ack   (start_ack),
+    .core_up          (core_up),
     .core_ready       (core_ready),
     .core_busy        (core_busy),
     .core_done        (core_done),
@@ -144,6 +151,9 @@ module acq_engine #(
     .clk                       (clk),
     .rst                       (core_rst),
     .rst_handshake             (core_rst_handshake),
+    .port_rst_n                (reg_rst_n),
+    .port_rst                  (port_rst_tree),
+    .up_echo                   (up_echo),
     .start_request             (start_request),
     .blocks                    (blocks),
     .shift                     (shift),
@@ -159,6 +169,7 @@ module acq_engine #(
     .rot_freq                  (rot_freq),
     .rot_rate                  (rot_rate),
     .start_ack                 (start_ack),
+    .core_up                   (core_up),
     .core_ready                (core_ready),
     .busy                      (core_busy),
     .done                      (core_done),

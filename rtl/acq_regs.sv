@@ -3,7 +3,8 @@
 // START raises a request to the core, and configuration writes then wait until
 // the core's acknowledge arrives, so the core copies a stable configuration.
 // The port follows the pass through synchronized core status and copies the
-// results that the core holds while done is high.
+// results that the core holds while done is high. It echoes the core's up
+// level back, so that the core knows the port has seen each of its resets.
 module acq_regs #(
   parameter int NUM_CORRELATORS = 128
 ) (
@@ -20,6 +21,7 @@ module acq_regs #(
   output logic        reg_irq,
 
   // To the core, held stable while the request stands
+  output logic        up_echo,
   output logic        start_request,
   output logic [7:0]  blocks,
   output logic [3:0]  shift,
@@ -37,6 +39,7 @@ module acq_regs #(
 
   // From the core, unsynchronized
   input  logic        core_start_ack,
+  input  logic        core_up,
   input  logic        core_ready,
   input  logic        core_busy,
   input  logic        core_done,
@@ -71,6 +74,7 @@ module acq_regs #(
 
   // Core status crossings
   logic ack_sync;
+  logic up_sync;
   logic ready_sync;
   logic busy_sync;
   logic done_sync;
@@ -80,6 +84,12 @@ module acq_regs #(
     .clk (reg_clk),
     .d   (core_start_ack),
     .q   (ack_sync)
+  );
+
+  acq_sync u_sync_up (
+    .clk (reg_clk),
+    .d   (core_up),
+    .q   (up_sync)
   );
 
   acq_sync u_sync_ready (
@@ -106,20 +116,28 @@ module acq_regs #(
     .q   (not_started_sync)
   );
 
+  // The echo and the not-started edge keep no reset, so a port reset
+  // neither disturbs the link nor counts a held not_started again. Both
+  // settle within a cycle, well inside the port's own reset.
+  logic core_ok;
   logic done_seen;
   logic not_started_seen;
   logic done_rise;
   logic not_started_rise;
 
   always_ff @(posedge reg_clk) begin
-    if (rst) begin
-      done_seen        <= 1'b0;
-      not_started_seen <= 1'b0;
-    end else begin
-      done_seen        <= done_sync;
-      not_started_seen <= not_started_sync;
-    end
+    up_echo          <= up_sync;
+    not_started_seen <= not_started_sync;
   end
+
+  always_ff @(posedge reg_clk) begin
+    if (rst)
+      done_seen <= 1'b0;
+    else
+      done_seen <= done_sync;
+  end
+
+  assign core_ok = up_sync & ready_sync;
 
   assign done_rise        = done_sync & ~done_seen;
   assign not_started_rise = not_started_sync & ~not_started_seen;
@@ -138,8 +156,10 @@ module acq_regs #(
   assign word        = reg_addr[7:2];
   assign config_word = word >= ADDR_BLOCKS && word <= ADDR_ROT_RATE;
 
-  // The core's own busy covers the cycle after a port reset, before running is set again
-  assign core_running = busy_sync & ~done_sync & ~not_started_sync;
+  // The core's own busy covers the cycle after a port reset, before running
+  // is set again. up_sync can fall a cycle before busy_sync after a core
+  // reset, and BUSY must fall in the cycle in which the flag is set.
+  assign core_running = up_sync & busy_sync & ~done_sync & ~not_started_sync;
   assign busy_flag    = start_request | running | core_running;
   assign accept      = reg_req & ~ack_q & ~(reg_we & config_word & start_request);
   assign transfer    = reg_req & reg_ack;
@@ -188,7 +208,7 @@ module acq_regs #(
       end
 
       if (start_write) begin
-        if (busy_flag || !ready_sync)
+        if (busy_flag || !core_ok)
           refused_flag <= 1'b1;
         else
           start_request <= 1'b1;
@@ -212,7 +232,7 @@ module acq_regs #(
       end
 
       // Core reset: a pending request is dropped, a running pass is aborted
-      if (!ready_sync) begin
+      if (!up_sync) begin
         start_request <= 1'b0;
         running       <= 1'b0;
         if (running)
@@ -297,7 +317,7 @@ module acq_regs #(
     case (word)
       ADDR_INFO:           read_value = 32'(NUM_CORRELATORS);
       ADDR_CONTROL:        read_value = {30'd0, irq_enable, 1'b0};
-      ADDR_STATUS:         read_value = {26'd0, aborted_flag, ready_sync, not_started_flag,
+      ADDR_STATUS:         read_value = {26'd0, aborted_flag, core_ok, not_started_flag,
                                          refused_flag, done_flag, busy_flag};
       ADDR_BLOCKS:         read_value = {24'd0, blocks};
       ADDR_SHIFT:          read_value = {28'd0, shift};

@@ -4,7 +4,8 @@ module acq_reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic rst_handshake,
-  output logic rst
+  output logic rst,
+  output logic rst_tree
 );
 
   // No asynchronous reset on these flops, because the kit has no scan flop
@@ -25,5 +26,8 @@ module acq_reset_sync (
   // logic resets.
   assign rst_handshake = test_mode ? ~rst_n : stage_second;
   assign rst           = test_mode ? ~rst_n : reset_tree;
+
+  // For a synchronizer in the other domain, with no test mux in front of it
+  assign rst_tree      = reset_tree;
 
 endmodule

@@ -4,10 +4,17 @@
 // acknowledge, fill the tap chain, take B x 1,023 beats, flush the pipeline
 // with six advances and start the post-processing. The results stay with the
 // peak search, and done holds until the next pass is taken.
+// After its own reset the core takes no request until the port has seen it
+// go down and come up again, and it takes none while the port is in reset.
 module acq_seq (
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_handshake,
+
+  // From the register port and its reset
+  input  logic        port_rst_n,
+  input  logic        port_rst,
+  input  logic        up_echo,
 
   // From the register port, held stable while the request stands
   input  logic        start_request,
@@ -27,6 +34,7 @@ module acq_seq (
 
   // To the register port, each through a synchronizer
   output logic        start_ack,
+  output logic        core_up,
   output logic        core_ready,
   output logic        busy,
   output logic        done,
@@ -85,9 +93,53 @@ module acq_seq (
     .q   (request)
   );
 
+  // Link with the port
+  // core_up falls with our reset and rises once the port echoes it low, so
+  // the port sees every reset however short. core_ready follows once the
+  // port echoes it high, and only then does the port accept a START.
+  logic echo;
+  logic port_pin_sync;
+  logic port_tree_sync;
+  logic port_reset;
+
+  acq_sync u_sync_echo (
+    .clk (clk),
+    .d   (up_echo),
+    .q   (echo)
+  );
+
+  // The pin covers the port's reset before its tree has acted, and the tree
+  // covers it until the port's logic is out of reset
+  acq_sync u_sync_port_pin (
+    .clk (clk),
+    .d   (port_rst_n),
+    .q   (port_pin_sync)
+  );
+
+  acq_sync u_sync_port_tree (
+    .clk (clk),
+    .d   (port_rst),
+    .q   (port_tree_sync)
+  );
+
+  assign port_reset = ~port_pin_sync | port_tree_sync;
+
+  // After our own reset the port's request and configuration may not have
+  // been reset yet (both resets together, or power-up), so we take no
+  // request until the port has been seen out of reset. A port reset alone
+  // does not stop a take, and the check then drops the request.
+  logic port_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      port_wait <= 1'b1;
+    else if (!port_reset)
+      port_wait <= 1'b0;
+  end
+
   logic take_request;
 
-  assign take_request = state == IDLE && request && !start_ack;
+  assign take_request = state == IDLE && request && !start_ack && core_ready && !port_wait;
 
   always_ff @(posedge clk) begin
     if (take_request) begin
@@ -132,44 +184,59 @@ module acq_seq (
 
   // Pass state
   logic [6:0] step_count;
+  logic       request_lost;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= IDLE;
-      step_count  <= 7'd0;
-      start_ack   <= 1'b0;
-      core_ready  <= 1'b0;
-      busy        <= 1'b0;
-      done        <= 1'b0;
-      not_started <= 1'b0;
-      tready      <= 1'b0;
-      pass_start  <= 1'b0;
-      fill        <= 1'b0;
-      flush       <= 1'b0;
-      post_start  <= 1'b0;
+      state        <= IDLE;
+      step_count   <= 7'd0;
+      request_lost <= 1'b0;
+      start_ack    <= 1'b0;
+      core_up      <= 1'b0;
+      core_ready   <= 1'b0;
+      busy         <= 1'b0;
+      done         <= 1'b0;
+      not_started  <= 1'b0;
+      tready       <= 1'b0;
+      pass_start   <= 1'b0;
+      fill         <= 1'b0;
+      flush        <= 1'b0;
+      post_start   <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      if (!core_up && !echo)
+        core_up <= 1'b1;
+      core_ready <= core_up & echo;
       pass_start <= 1'b0;
       post_start <= 1'b0;
       if (start_ack && !request)
         start_ack <= 1'b0;
 
+      // A port reset drops a dropped start's flag, so the port counts only new ones
+      if (port_reset)
+        not_started <= 1'b0;
+
       case (state)
         IDLE: begin
           if (take_request) begin
-            state       <= CHECK;
-            step_count  <= 7'd0;
-            busy        <= 1'b1;
-            done        <= 1'b0;
-            not_started <= 1'b0;
+            state        <= CHECK;
+            step_count   <= 7'd0;
+            request_lost <= 1'b0;
+            busy         <= 1'b1;
+            done         <= 1'b0;
+            not_started  <= 1'b0;
           end
         end
 
+        // A port reset in the check drops the request. The check waits until
+        // the port is out of reset, so that the port sees not_started rise.
         CHECK: begin
-          step_count <= step_count + 7'd1;
-          if (step_count == 7'(CHECK_CYCLES - 1)) begin
+          if (port_reset)
+            request_lost <= 1'b1;
+          if (step_count != 7'(CHECK_CYCLES - 1)) begin
+            step_count <= step_count + 7'd1;
+          end else if (!port_reset) begin
             step_count <= 7'd0;
-            if (request) begin
+            if (request && !request_lost) begin
               state      <= FILL;
               start_ack  <= 1'b1;
               pass_start <= 1'b1;

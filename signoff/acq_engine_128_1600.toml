@@ -53,7 +53,7 @@ reason = "the state register holds only its six named states from reset on, and 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "reset pins, synchronized to their clock by two flops for assertion and release"
+reason = "reset pins, synchronized to their clock by two flops for assertion and release; reg_rst_n also by two flops on clk in the sequencer, so that the core sees a port reset before the port has acted on it"
 
 [[crossing]]
 scheme = "other"
@@ -67,9 +67,14 @@ from = ["u_regs.start_request", "u_seq.busy", "u_seq.done", "u_seq.not_started",
 reason = "start request to the core, and the core's status back to the port, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_seq.core_ready"]
-reason = "the core's ready level, which falls with the core reset and is synchronized by two flops in the port"
+scheme = "synchroniser"
+from = ["u_port_reset_sync.reset_tree"]
+reason = "the port's synchronized reset, through two flops on clk in the sequencer; with the synchronized reg_rst_n it keeps the core from taking a request until the port's logic is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.core_up", "u_regs.up_echo", "u_seq.core_ready"]
+reason = "link after a core reset: core_up is low from the core reset until the port's echo of it, synchronized by two flops in the core, has fallen, so the port's two flops see it low however short the reset; core_ready rises only after the echo has risen again, and the port accepts START only with both high"
 
 [[crossing]]
 scheme = "qualified"
