@@ -70,7 +70,8 @@
       "+test=start_window +seed=9",
       "+test=registers +seed=8",
       "+test=test_mode +seed=10",
-      "+test=gap_cost +seed=11"
+      "+test=gap_cost +seed=11",
+      "+test=reset_crossings +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,12 +20,13 @@
  
  How a pass is checked
  =====================
-@@ -92,6 +102,13 @@
-    * - all registered outputs
-      - change only at an edge of their clock outside test mode, and are never unknown
+@@ -94,6 +104,14 @@
+    * - STATUS reads
+      - NOT_STARTED never newly set while BUSY reads 1: a read showing both must follow one that already showed NOT_STARTED, unless a START was written in between
  
-+In the four tests of revision 1.1 (``irq_abort`` to ``info_after_reset``)
-+the bench also checks ``reg_irq`` in the cycle of every STATUS read. Both
++In the four tests of revision 1.1 (``irq_abort`` to ``info_after_reset``),
++and in the reset crossings that ``irq_revision`` runs after them, the bench
++also checks ``reg_irq`` in the cycle of every STATUS read. Both
 +``reg_irq`` and ``reg_rdata`` are registered from the same flags, so there
 +``reg_irq`` must be high exactly when IRQ_ENABLE is set and the read shows
 +DONE, NOT_STARTED or ABORTED. The tests count these reads and fail if none
@@ -34,29 +35,32 @@
  The stream source never withdraws a beat that it has offered, so it follows
  AXI4-Stream. It can insert random gaps, runs of gaps, and gaps at block ends
  and before the last beat of a pass, or hold TVALID high with filler beats
-@@ -116,7 +133,9 @@
+@@ -118,7 +136,12 @@
  ====
  
  Each run is a plusargs string. They are listed in ``design.json`` in this
 -order:
-+order, and revision 1.1 (``eco/design.json``) adds the last one. The run
-+list holds twelve runs at most, so ``irq_revision`` runs the four tests of
-+revision 1.1 one after the other; each can also run alone by its own name.
++order. Revision 1.1 (``eco/design.json``), and the 128-correlator parts with
++it, list ``irq_revision`` in place of ``reset_crossings``. The run list
++holds twelve runs at most, so ``irq_revision`` runs the four tests of
++revision 1.1 one after the other and then the reset crossings, where
++``reg_irq`` must rise with ABORTED and NOT_STARTED as the revision gives it.
++Each can also run alone by its own name.
  
  .. code-block:: text
  
-@@ -131,6 +150,7 @@
-    +test=registers +seed=8
+@@ -134,6 +157,7 @@
     +test=test_mode +seed=10
     +test=gap_cost +seed=11
+    +test=reset_crossings +seed=13
 +   +test=irq_revision +seed=12
  
  .. list-table::
     :header-rows: 1
-@@ -171,6 +191,18 @@
-    * - ``gap_cost``
-      - Each missing beat costs exactly one core cycle, shown cycle for cycle, with the clocks locked (`How a pass is checked`_). Up to nine passes (nine with seed 11), each bit-exact against the model. The start crossing must take the same number of cycles in every pass. Passes without gaps, of 8 blocks and then of 9 to 14 (each block moves the last beat one cycle against the port edges, since 1,023 is one more than a multiple of seven, and after the last beat the engine does the same work for any number of blocks), pin the drain, the core cycles from the last beat to ``reg_irq`` that a port edge at the right place would give, to one value (28,997 at 112 correlators). Then 8-block passes with single gaps, runs of 2 to 31 gaps, gaps on both sides of every block boundary and after the first beat of each block, and gaps before the last three beats each get a trim (a run of 0 to 6 gaps in mid-block) that puts a port edge exactly one drain after their last beat. ``reg_irq`` must rise at that edge: one more core cycle anywhere moves it a port cycle later. A last pass with all of these gaps puts the edge six cycles later, where one cycle less moves it a port cycle earlier. Each pass prints ``gap_cost LABEL: ... drain N, overhead N``.
-      - R2, R16
+@@ -177,6 +201,18 @@
+    * - ``reset_crossings``
+      - Resets as short as the specification allows, and resets that meet a START, in four parts that can also run alone by their names. The run's own power-up releases ``rst_n`` after 5 + (seed mod 8) ``clk`` edges and ``reg_rst_n`` after five ``reg_clk`` cycles, and no pass or flag may follow. ``short_core_resets``: core resets across exactly four, five and six ``clk`` edges in an 8-block pass with IRQ_ENABLE set and TVALID high, at 24 steps across a ``reg_clk`` period. Each must end in ABORTED with BUSY at 0, ``reg_irq`` as the release's flags give, and a START that is accepted. That pass is the next one reset, and the last of each length runs to the end against the model. ``core_reset_after_start``: core resets of 4 to 20 edges asserted 0.1 to 1.1 ns after the START transfer, before the core's check. Each must end in NOT_STARTED with BUSY at 0, and no pass may run in the next 2 us. ``resets_core_first``: both resets 0.04 ns and 0.18 ns after a START transfer, ``rst_n`` released after 5 to 8 edges and ``reg_rst_n`` after five ``reg_clk`` cycles, then the same from idle with ``rst_n`` released after 5 to 12 edges. STATUS must read 0x10 once CORE_READY is back, with the configuration at its defaults and no pass. ``port_reset_again``: with ``clk`` at 6.3, 8.9 and 11.7 ns, a START and a port reset of four to six cycles right after the next core edge (NOT_STARTED), the flag cleared, and a second port reset after which STATUS reads 0x10 and IRQ_ENABLE alone raises nothing. Then twice a START whose transfer comes early in a core cycle, with a port reset 0.2 ns after it, and STATUS read back to back.
+      -
 +   * - ``irq_abort``
 +     - Revision 1.1. Core resets in mid-pass with IRQ_ENABLE set at START: in the fill, in blocks 0, 3 and 7, and 3,000 cycles after the last beat while the back end runs. ``reg_irq`` must stay low from START to the reset and rise with ABORTED, which the bench reads back to back in the reset, and keep high until ABORTED is cleared; it falls in the next cycle. Then an abort with IRQ_ENABLE off (nothing rises until IRQ_ENABLE is set, and ``reg_irq`` follows each write of IRQ_ENABLE one cycle late), and a whole pass that interrupts with DONE as before.
 +     - ECO 1.1
@@ -70,9 +74,9 @@
 +     - Revision 1.1. An INFO read with its request up at the first ``reg_clk`` edge after a reset ends, for ``rst_n`` alone (also read in the core reset), ``reg_rst_n`` alone and both together, released at 0.3, 1.8, 2.6 and 4.7 ns after a port edge (both together at two of them). Each read must give the revision (1 in bits 11:8) and the number of correlators in bits 7:0, after the usual number of edges for ``rst_n`` and after the synchronizer for ``reg_rst_n``.
 +     - ECO 1.1
  
- R6, R8 and R10 are closed by sign-off timing, the scan simulation, the reach
- script and the placed run, not by the bench.
-@@ -180,7 +212,9 @@
+ The resets of ``short_core_resets`` and ``core_reset_after_start`` are
+ placed at least 30 ps from every edge of either clock. In both, STATUS is
+@@ -196,10 +232,14 @@
  model, on a machine shared with other jobs. The 256-block and ``core_reset``
  runs take more than half of that. The nine runs before the ``test_mode`` run
  took about 24 seconds at 128 correlators. The ``gap_cost`` run adds about
@@ -80,6 +84,12 @@
 +4 seconds. Of the four tests of revision 1.1, ``irq_clear`` (four passes and
 +five aborts) takes about 12 seconds alone, ``irq_abort`` 5, ``irq_not_started``
 +2 and ``info_after_reset`` under one.
+ 
+ The ``reset_crossings`` run takes about 2 seconds. The twelve runs of
+-release 1.0 take about 18 seconds together, four at a time.
++release 1.0 take about 18 seconds together, four at a time. In revision 1.1
++the reset crossings run inside ``irq_revision``, which then takes about 5
++seconds, and the twelve runs of the revision take about 20 seconds together.
  
  Mutants
  =======
@@ -107,7 +117,7 @@
    // Watchdog, armed by each test in nanoseconds of simulated time
    real watchdog_ns = 0.0;
  
-@@ -367,6 +382,41 @@
+@@ -410,6 +425,41 @@
      end
    end
  
@@ -149,7 +159,7 @@
    // Returns at the rising edge of the transfer
    task automatic port_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output int latency);
-@@ -1160,7 +1210,7 @@
+@@ -1203,7 +1253,7 @@
        end
      join_none
      port_access(1'b0, ADDR_INFO, 32'b0, value, latency);
@@ -158,7 +168,7 @@
      shadow = default_config();
      irq_enable = 1'b0;
      expect_config(default_config(), "port reset in mid-pass");
-@@ -1181,7 +1231,7 @@
+@@ -1224,7 +1274,7 @@
      shadow = default_config();
      irq_enable = 1'b0;
      port_access(1'b0, ADDR_INFO, 32'b0, value, latency);
@@ -167,7 +177,7 @@
      if (latency < 3) fail($sformatf("read after the port reset taken after %0d reg_clk edges", latency));
      wait_status(STATUS_DONE, STATUS_DONE, 500, "DONE again after the port reset");
      expect_results(last_result, "results copied again after the port reset");
-@@ -1311,7 +1361,8 @@
+@@ -1354,7 +1404,8 @@
  
      // register port with both resets released
      port_access(1'b0, ADDR_INFO, 32'b0, value, latency);
@@ -177,7 +187,7 @@
        fail($sformatf("test mode: INFO reads %h after %0d reg_clk edges", value, latency));
      write_register(ADDR_SHIFT, 32'd5);
      write_register(ADDR_CONTROL, CONTROL_IRQ_ENABLE);
-@@ -1351,7 +1402,7 @@
+@@ -1394,7 +1445,7 @@
          reg_rst_n = 1'b1;
        end
      join
@@ -186,7 +196,7 @@
      if (latency < 7) fail($sformatf("test mode: read in the port reset taken after %0d reg_clk edges", latency));
  
      // a core reset in mid-pass drops s_axis_tready at once
-@@ -1423,7 +1474,7 @@
+@@ -1466,7 +1517,7 @@
      expect_register(ADDR_SHIFT | 8'h1, 32'h9, "SHIFT through address bits 1:0");
      write_register(ADDR_INFO, 32'hFF);
      write_register(ADDR_PEAK_POWER, 32'h1234);
@@ -195,7 +205,7 @@
      expect_results(zero_result(), "results after writes");
      write_register(ADDR_STATUS, 32'hFFFFFFFF);
      expect_status(STATUS_CORE_READY, "STATUS after writing ones");
-@@ -1530,6 +1581,419 @@
+@@ -1573,13 +1624,429 @@
      if (reg_irq !== value) fail($sformatf("%s: reg_irq is %b one cycle after the write", what, reg_irq));
    endtask
  
@@ -598,9 +608,11 @@
 +    if (info_checks != 10) fail($sformatf("%0d of 10 INFO reads after a reset checked", info_checks));
 +  endtask
 +
-+  // The four checks of revision 1.1 in one run, since the run list holds
-+  // twelve runs at most. Each leaves the flags clear, and each counts its
-+  // own STATUS reads.
++  // The four checks of revision 1.1 and the reset crossings in one run,
++  // since the run list holds twelve runs at most. Each leaves the flags
++  // clear, and each of the four counts its own STATUS reads. The interrupt
++  // monitor stays on through the reset crossings, which expect reg_irq with
++  // ABORTED and NOT_STARTED as the revision gives it.
 +  task automatic test_irq_revision();
 +    test_irq_abort();
 +    irq_reads_high = 0;
@@ -610,12 +622,22 @@
 +    irq_reads_low = 0;
 +    test_irq_clear();
 +    test_info_after_reset();
++    test_reset_crossings();
 +  endtask
 +
-   // Main
+   // Reset crossings (reset_crossings run). Each reset here is as short as
+   // the specification allows or shorter than a cycle of the other clock, so
+   // that only a crossing that keeps the event until the other side has
+   // seen it passes.
  
-   initial begin : main
-@@ -1551,10 +2015,12 @@
+-  // Flags that raise reg_irq while IRQ_ENABLE is set
+-  localparam bit [31:0] IRQ_RAISING_FLAGS = STATUS_DONE;
++  // Flags that raise reg_irq while IRQ_ENABLE is set, from revision 1.1
++  localparam bit [31:0] IRQ_RAISING_FLAGS = STATUS_IRQ_FLAGS;
+ 
+   // CORE_READY must read 1 again within this many reg_clk edges of the
+   // release of rst_n, at the rated clocks
+@@ -2013,10 +2480,12 @@
      port_access(1'b0, ADDR_INFO, 32'b0, info, latency);
      normal_latency = latency;
      num_correlators = int'(info[7:0]);
@@ -629,7 +651,7 @@
      model = new(num_correlators);
      shadow = default_config();
      wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 500, "CORE_READY after reset");
-@@ -1573,6 +2039,11 @@
+@@ -2035,6 +2504,11 @@
        "start_window": watchdog_cycles = 420000;
        "test_mode":    watchdog_cycles = 120000;
        "gap_cost":     watchdog_cycles = 560000;
@@ -637,11 +659,11 @@
 +      "irq_not_started": watchdog_cycles = 150000;
 +      "irq_clear":    watchdog_cycles = 400000;
 +      "info_after_reset": watchdog_cycles = 60000;
-+      "irq_revision": watchdog_cycles = 810000;
-       default:        watchdog_cycles = 180000;
-     endcase
-     watchdog_ns = watchdog_cycles * clock_period_ns;
-@@ -1588,6 +2059,11 @@
++      "irq_revision": watchdog_cycles = 1260000;
+       "reset_crossings": watchdog_cycles = 450000;
+       "short_core_resets": watchdog_cycles = 250000;
+       "core_reset_after_start": watchdog_cycles = 100000;
+@@ -2055,6 +2529,11 @@
        "registers":    test_registers();
        "test_mode":    test_test_mode();
        "gap_cost":     test_gap_cost();
@@ -650,6 +672,6 @@
 +      "irq_clear":    test_irq_clear();
 +      "info_after_reset": test_info_after_reset();
 +      "irq_revision": test_irq_revision();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_bench();
+       "reset_crossings": test_reset_crossings();
+       "short_core_resets": begin
+         test_short_core_resets();

@@ -206,6 +206,19 @@ module acq_engine_tb;
     if (monitors_on && !test_mode && $realtime != clk_edge_time)
       fail("s_axis_tready changed between clk edges");
 
+  // Cycles with s_axis_tready high, for the runs in which no pass may start.
+  // Before the first checks are on, power_up_watch counts every edge from
+  // the third of the first core reset at which s_axis_tready is not low.
+  int ready_cycles = 0;
+  bit power_up_watch = 1'b0;
+  bit powered_up_core_first = 1'b0;
+  int power_up_ready = 0;
+
+  always @(posedge clk) begin : ready_counter
+    if (monitors_on && s_axis_tready === 1'b1) ready_cycles++;
+    if (power_up_watch && s_axis_tready !== 1'b0) power_up_ready++;
+  end
+
   // Stream source
 
   typedef struct {
@@ -309,6 +322,36 @@ module acq_engine_tb;
   always @(reg_ack or reg_rdata or reg_irq)
     if (monitors_on && !test_mode && $realtime != reg_clk_edge_time)
       fail("a register-port output changed between reg_clk edges");
+
+  // NOT_STARTED against BUSY. The port clears BUSY in the cycle in which it
+  // sets NOT_STARTED, so no STATUS read may show NOT_STARTED newly set with
+  // BUSY at 1. status_before holds the flags of the last STATUS read, as a
+  // W1C write or a port reset has left them since. A START written after a
+  // dropped start that no read saw would pair the two legally, so START
+  // leaves nothing to compare with.
+  bit [31:0] status_before = '0;
+  bit status_before_known = 1'b0;
+
+  always @(posedge reg_clk) begin : status_monitor
+    if (!monitors_on) begin
+      status_before_known = 1'b0;
+    end else if (reg_rst_n !== 1'b1) begin
+      status_before = '0;
+      status_before_known = 1'b1;
+    end else if (reg_ack === 1'b1 && reg_req === 1'b1) begin
+      if (reg_we === 1'b0 && reg_addr[7:2] == ADDR_STATUS[7:2]) begin
+        if (status_before_known && !status_before[3] && reg_rdata[3] && reg_rdata[0])
+          fail($sformatf("STATUS reads %h, NOT_STARTED newly set with BUSY at 1 (the read before gave %h)",
+                         reg_rdata, status_before));
+        status_before = reg_rdata;
+        status_before_known = 1'b1;
+      end else if (reg_we === 1'b1 && reg_addr[7:2] == ADDR_STATUS[7:2]) begin
+        status_before &= ~reg_wdata;
+      end else if (reg_we === 1'b1 && reg_addr[7:2] == ADDR_CONTROL[7:2] && reg_wdata[0]) begin
+        status_before_known = 1'b0;
+      end
+    end
+  end
 
   // Register-port driver
 
@@ -1530,6 +1573,423 @@ module acq_engine_tb;
     if (reg_irq !== value) fail($sformatf("%s: reg_irq is %b one cycle after the write", what, reg_irq));
   endtask
 
+  // Reset crossings (reset_crossings run). Each reset here is as short as
+  // the specification allows or shorter than a cycle of the other clock, so
+  // that only a crossing that keeps the event until the other side has
+  // seen it passes.
+
+  // Flags that raise reg_irq while IRQ_ENABLE is set
+  localparam bit [31:0] IRQ_RAISING_FLAGS = STATUS_DONE;
+
+  // CORE_READY must read 1 again within this many reg_clk edges of the
+  // release of rst_n, at the rated clocks
+  localparam int CORE_READY_EDGES = 14;
+
+  // Long enough for a wrongly started pass to raise s_axis_tready
+  localparam real NO_PASS_WATCH_NS = 2000.0;
+
+  int core_ready_most = 0;
+
+  function automatic bit irq_due(bit [31:0] status);
+    return irq_enable && (status & IRQ_RAISING_FLAGS) != 0;
+  endfunction
+
+  function automatic real phase_after(realtime moment, realtime edge_time, real period);
+    real offset = moment - edge_time;
+    return offset - period * $floor(offset / period);
+  endfunction
+
+  // True when a moment lies within 30 ps of a rising edge of either clock
+  function automatic bit near_edge(realtime moment);
+    real core_phase = phase_after(moment, clk_edge_time, clock_period_ns);
+    real port_phase = phase_after(moment, reg_clk_edge_time, port_period_ns);
+    return core_phase < 0.03 || core_phase > clock_period_ns - 0.03 ||
+           port_phase < 0.03 || port_phase > port_period_ns - 0.03;
+  endfunction
+
+  // Holds rst_n low across exactly `edges` rising clk edges, starting at the
+  // first moment from now at which neither end of the pulse is near an edge.
+  // Returns the last reg_clk edge before the release.
+  task automatic core_reset_for_edges(int edges, string label, output realtime port_edge_before);
+    realtime length = edges * clock_period_ns;
+    while (near_edge($realtime) || near_edge($realtime + length)) #(0.02);
+    rst_n = 1'b0;
+    #(length);
+    port_edge_before = reg_clk_edge_time;
+    if (core_reset_edges != edges)
+      fail($sformatf("%s: bench error, rst_n low across %0d clk edges, not %0d", label, core_reset_edges, edges));
+    rst_n = 1'b1;
+  endtask
+
+  // Reads STATUS back to back until it shows CORE_READY and every flag in
+  // `flags`, or `limit` reg_clk edges have passed since port_edge_before.
+  // Returns the last value and the reg_clk edges from the release to the
+  // edge that acknowledged that read.
+  task automatic poll_until_ready(realtime port_edge_before, bit [31:0] flags, int limit,
+                                  output bit [31:0] status, output int edges);
+    bit [31:0] wanted = STATUS_CORE_READY | flags;
+    do begin
+      read_register(ADDR_STATUS, status);
+      edges = int'((transfer_time - port_edge_before) / port_period_ns);
+    end while ((status & wanted) != wanted && edges < limit);
+  endtask
+
+  task automatic check_core_ready_edges(int edges, bit [31:0] status, bit [31:0] flags, string label);
+    bit [31:0] wanted = STATUS_CORE_READY | flags;
+    if ((status & wanted) != wanted) begin
+      fail($sformatf("%s: STATUS reads %h %0d reg_clk edges after rst_n was released, still without CORE_READY and %h",
+                     label, status, edges, flags));
+      return;
+    end
+    if (edges > core_ready_most) core_ready_most = edges;
+    if (edges > CORE_READY_EDGES)
+      fail($sformatf("%s: CORE_READY read 1 again %0d reg_clk edges after rst_n was released, limit %0d",
+                     label, edges, CORE_READY_EDGES));
+  endtask
+
+  // reg_irq follows the flags of a STATUS read by the next reg_clk edge
+  task automatic expect_irq_for(bit [31:0] status, string label);
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (reg_irq !== irq_due(status))
+      fail($sformatf("%s: reg_irq is %b with STATUS %h and IRQ_ENABLE %b", label, reg_irq, status, irq_enable));
+  endtask
+
+  // Waits until `watch_from` plus NO_PASS_WATCH_NS and checks that no beat
+  // was taken and s_axis_tready never rose
+  task automatic expect_no_pass(realtime watch_from, int ready_before, string label);
+    #(watch_from + NO_PASS_WATCH_NS - $realtime);
+    if (ready_cycles != ready_before || beats_taken != 0)
+      fail($sformatf("%s: a pass ran, s_axis_tready high for %0d clk cycles and %0d beats taken",
+                     label, ready_cycles - ready_before, beats_taken));
+  endtask
+
+  // After a failed case both sides are brought back to idle, the port out
+  // of reset first so that the core finds no request, and the flags cleared
+  task automatic recover_after_failure(string label);
+    note($sformatf("%s: failed, both resets to go on", label));
+    source_eager = 1'b0;
+    flush_source();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_port_cycles(8);
+    #(1.0);
+    reg_rst_n = 1'b1;
+    wait_port_cycles(8);
+    #(1.0);
+    rst_n = 1'b1;
+    shadow = default_config();
+    irq_enable = 1'b0;
+    pass_state = PASS_IDLE;
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 1000, {label, ", CORE_READY after both resets"});
+  endtask
+
+  // A core reset of four to six clk edges in mid-pass, placed at 24 steps
+  // across a reg_clk period. Each must abort the pass, and the START that
+  // follows must be accepted. That pass is the next one to be reset, and the
+  // last pass of each length runs to the end against the model.
+  localparam int SWEEP_STEPS = 24;
+
+  task automatic test_short_core_resets();
+    int lengths[3] = '{4, 5, 6};
+    pass_config_t cfg = default_config();
+    bit [31:0] status;
+    int edges;
+    realtime port_edge_before;
+
+    cfg.blocks = stored_value(ADDR_BLOCKS, 7);
+    cfg.shift = stored_value(ADDR_SHIFT, 3);
+    program_config(cfg);
+    foreach (lengths[i]) begin
+      for (int step = 0; step <= SWEEP_STEPS; step++) begin
+        string label = $sformatf("core reset of %0d clk edges, %0.3f ns after a reg_clk edge", lengths[i],
+                                 step * port_period_ns / SWEEP_STEPS);
+        int errors_before = errors;
+
+        // the START after the last reset, or the first of this length
+        if (step == SWEEP_STEPS) label = $sformatf("pass after the core resets of %0d clk edges", lengths[i]);
+        flush_source();
+        source_eager = 1'b1;
+        start_pass(1'b1);
+        expect_status(STATUS_BUSY | STATUS_CORE_READY, {label, ", after START"});
+        if (step == SWEEP_STEPS) begin
+          wait_pass_done(label);
+          check_results(label);
+          clear_status(STATUS_DONE);
+          source_eager = 1'b0;
+          if (errors != errors_before) recover_after_failure(label);
+          break;
+        end
+
+        // in mid-pass, TVALID high
+        wait_beats(20, 2000);
+        @(posedge reg_clk);
+        #(0.01 + step * port_period_ns / SWEEP_STEPS);
+        if (pass_state != PASS_INTEGRATING) fail($sformatf("%s: bench error, no pass integrating", label));
+        core_reset_for_edges(lengths[i], label, port_edge_before);
+
+        poll_until_ready(port_edge_before, STATUS_ABORTED, 60, status, edges);
+        check_core_ready_edges(edges, status, STATUS_ABORTED, label);
+        if (status != (STATUS_ABORTED | STATUS_CORE_READY))
+          fail($sformatf("%s: STATUS reads %h once CORE_READY is back, expected %h (ABORTED, BUSY 0)", label,
+                         status, STATUS_ABORTED | STATUS_CORE_READY));
+        expect_irq_for(STATUS_ABORTED, label);
+        clear_status(STATUS_ABORTED);
+        expect_status(STATUS_CORE_READY, {label, ", ABORTED cleared"});
+        if (errors != errors_before) recover_after_failure(label);
+      end
+    end
+    source_eager = 1'b0;
+    note($sformatf("core resets in mid-pass: %0d lengths, %0d steps each", $size(lengths), SWEEP_STEPS));
+  endtask
+
+  // A core reset of 4 to 20 clk edges in the reg_clk cycle after the START
+  // transfer, with TVALID high: the start is dropped and no pass runs. The
+  // reset is asserted at most 1.1 ns after the transfer. It then reaches the
+  // logic before the core's check, which comes at least six core cycles
+  // after the transfer. A later reset meets an acknowledged start and ends
+  // in ABORTED instead.
+  task automatic test_core_reset_after_start();
+    bit [31:0] status;
+    int edges;
+    realtime port_edge_before;
+
+    for (int length = 4; length <= 20; length++) begin
+      string label = $sformatf("core reset of %0d clk edges after START", length);
+      int errors_before = errors;
+      int ready_before;
+      flush_source();
+      source_eager = 1'b1;
+      start_pass(1'b1);
+      ready_before = ready_cycles;
+      #(0.1 + (length - 4) * 1.0 / 16);
+      core_reset_for_edges(length, label, port_edge_before);
+
+      poll_until_ready(port_edge_before, STATUS_NOT_STARTED, 60, status, edges);
+      check_core_ready_edges(edges, status, STATUS_NOT_STARTED, label);
+      if (status != (STATUS_NOT_STARTED | STATUS_CORE_READY))
+        fail($sformatf("%s: STATUS reads %h once CORE_READY is back, expected %h (NOT_STARTED, BUSY 0)", label,
+                       status, STATUS_NOT_STARTED | STATUS_CORE_READY));
+      expect_no_pass(port_edge_before, ready_before, label);
+      expect_status(STATUS_NOT_STARTED | STATUS_CORE_READY, {label, ", after the watch"});
+      expect_irq_for(STATUS_NOT_STARTED, label);
+      clear_status(STATUS_NOT_STARTED);
+      expect_status(STATUS_CORE_READY, {label, ", NOT_STARTED cleared"});
+      if (errors != errors_before) recover_after_failure(label);
+    end
+    source_eager = 1'b0;
+  endtask
+
+  // Both resets at once with rst_n released first, after `core_edges` clk
+  // edges, and reg_rst_n after five reg_clk cycles. The port's request and
+  // configuration are not yet reset when the core leaves its reset.
+  task automatic both_resets_core_first(int core_edges, string label);
+    realtime core_length = core_edges * clock_period_ns;
+    realtime port_length = 5 * port_period_ns;
+    int errors_before = errors;
+    int ready_before = ready_cycles;
+    realtime core_release;
+    bit [31:0] status;
+
+    while (near_edge($realtime) || near_edge($realtime + core_length)) #(0.02);
+    if (pass_state == PASS_ARMED && $realtime - transfer_time >= clock_period_ns / 2.0)
+      fail($sformatf("%s: bench error, resets %0.3f ns after START", label, $realtime - transfer_time));
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(core_length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(port_length);
+        reg_rst_n = 1'b1;
+      end
+    join
+    core_release = $realtime - port_length + core_length;
+    shadow = default_config();
+    irq_enable = 1'b0;
+    pass_state = PASS_IDLE;
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 1000, {label, ", CORE_READY after both resets"});
+    expect_status(STATUS_CORE_READY, {label, ", once CORE_READY is back"});
+    expect_no_pass(core_release, ready_before, label);
+    expect_status(STATUS_CORE_READY, {label, ", after the watch"});
+    if (errors != errors_before) recover_after_failure(label);
+  endtask
+
+  // The run's own power-up, when it released rst_n first, must leave no
+  // pass and no flag
+  task automatic check_power_up();
+    if (!powered_up_core_first) return;
+    source_eager = 1'b1;
+    #(NO_PASS_WATCH_NS - $realtime);
+    if (power_up_ready != 0 || ready_cycles != 0 || beats_taken != 0)
+      fail($sformatf("power-up with rst_n released first: s_axis_tready not low at %0d clk edges before the checks, high at %0d after, %0d beats taken",
+                     power_up_ready, ready_cycles, beats_taken));
+    expect_status(STATUS_CORE_READY, "power-up with rst_n released first");
+    source_eager = 1'b0;
+    flush_source();
+  endtask
+
+  // Both resets with rst_n released first: within half a clk cycle of a
+  // START transfer, then from idle as at power-up
+  task automatic test_resets_core_first();
+    source_eager = 1'b1;
+    for (int core_edges = 5; core_edges <= 8; core_edges++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        flush_source();
+        start_pass(1'b1);
+        #(0.04 + 0.14 * delay);
+        both_resets_core_first(core_edges, $sformatf("both resets %0.2f ns after START, rst_n %0d clk edges",
+                                                     0.04 + 0.14 * delay, core_edges));
+      end
+      expect_config(default_config(), "both resets after START, configuration");
+    end
+    for (int core_edges = 5; core_edges <= 12; core_edges++) begin
+      flush_source();
+      @(posedge reg_clk);
+      #(0.7 * core_edges);
+      both_resets_core_first(core_edges, $sformatf("both resets from idle, rst_n %0d clk edges", core_edges));
+    end
+    source_eager = 1'b0;
+    flush_source();
+  endtask
+
+  // Port resets with the core clock between 6 and 12 ns, so that a start is
+  // dropped at the core's check. After a dropped start the core keeps its
+  // not-started level, and a port reset must not count it again.
+  task automatic port_reset_after_dropped_start(real period_ns, int port_cycles);
+    string label = $sformatf("clk %0.1f ns, port reset of %0d reg_clk cycles", period_ns, port_cycles);
+    real nominal_ns = clock_period_ns;
+    int errors_before = errors;
+    int ready_before;
+    realtime start_edge;
+    bit [31:0] status;
+
+    clock_period_ns = period_ns;
+    wait_port_cycles(6);
+    flush_source();
+    source_eager = 1'b1;
+    ready_before = ready_cycles;
+
+    // START, then the port reset just after the next core edge. The core
+    // has then sampled the request before it sees the reset, so it always
+    // copies, and its check finds the request gone.
+    start_pass(1'b1);
+    @(posedge clk);
+    while (near_edge($realtime) || near_edge($realtime + port_cycles * port_period_ns)) #(0.02);
+    reg_rst_n = 1'b0;
+    #(port_cycles * port_period_ns);
+    reg_rst_n = 1'b1;
+    shadow = default_config();
+    irq_enable = 1'b0;
+    pass_state = PASS_IDLE;
+    wait_status(STATUS_NOT_STARTED, STATUS_NOT_STARTED, 1500, {label, ", dropped start"});
+    expect_status(STATUS_NOT_STARTED | STATUS_CORE_READY, {label, ", dropped start"});
+    clear_status(STATUS_NOT_STARTED);
+    expect_status(STATUS_CORE_READY, {label, ", NOT_STARTED cleared"});
+
+    // a second port reset with no START since
+    @(posedge reg_clk);
+    #(1.3);
+    reg_rst_n = 1'b0;
+    #(port_cycles * port_period_ns);
+    reg_rst_n = 1'b1;
+    shadow = default_config();
+    irq_enable = 1'b0;
+    wait_port_cycles(40);
+    expect_status(STATUS_CORE_READY, {label, ", second port reset"});
+    write_register(ADDR_CONTROL, CONTROL_IRQ_ENABLE);
+    repeat (4) begin
+      @(posedge reg_clk);
+      if (reg_irq !== 1'b0) fail($sformatf("%s: reg_irq rose with IRQ_ENABLE alone after the second port reset", label));
+    end
+    expect_status(STATUS_CORE_READY, {label, ", IRQ_ENABLE alone"});
+    write_register(ADDR_CONTROL, 32'b0);
+
+    // Twice a START whose transfer comes early in a core cycle, with a port
+    // reset 0.2 ns after it, so that the port leaves its reset before the
+    // core has checked the request. STATUS is read back to back from the
+    // release, and the status monitor judges each read.
+    for (int drop = 0; drop < 2; drop++) begin
+      start_edge = 0.0;
+      while (start_edge == 0.0) begin
+        real phase;
+        @(posedge reg_clk);
+        phase = phase_after($realtime + port_period_ns * normal_latency, clk_edge_time, clock_period_ns);
+        if (phase > 0.05 && phase < 0.4 * clock_period_ns) start_edge = $realtime + port_period_ns * normal_latency;
+      end
+      start_pass(1'b1);
+      if (transfer_time != start_edge)
+        fail($sformatf("%s: bench error, START went at %0.3f ns, not %0.3f ns", label, transfer_time, start_edge));
+      #(0.2);
+      reg_rst_n = 1'b0;
+      #(4 * port_period_ns);
+      reg_rst_n = 1'b1;
+      shadow = default_config();
+      irq_enable = 1'b0;
+      pass_state = PASS_IDLE;
+      repeat (40) read_register(ADDR_STATUS, status);
+      if ((status & ~STATUS_NOT_STARTED) != STATUS_CORE_READY)
+        fail($sformatf("%s: STATUS reads %h after the START met a port reset, expected %h or %h", label, status,
+                       STATUS_CORE_READY, STATUS_CORE_READY | STATUS_NOT_STARTED));
+      note($sformatf("%s: START met a port reset, STATUS %h", label, status));
+      clear_status(STATUS_NOT_STARTED);
+    end
+
+    if (ready_cycles != ready_before || beats_taken != 0)
+      fail($sformatf("%s: a dropped start ran, s_axis_tready high for %0d clk cycles", label,
+                     ready_cycles - ready_before));
+    source_eager = 1'b0;
+    flush_source();
+    clock_period_ns = nominal_ns;
+    wait_port_cycles(4);
+    if (errors != errors_before) recover_after_failure(label);
+  endtask
+
+  task automatic test_port_reset_again();
+    port_reset_after_dropped_start(6.3, 4);
+    port_reset_after_dropped_start(8.9, 5);
+    port_reset_after_dropped_start(11.7, 6);
+    port_reset_after_dropped_start(11.7, 4);
+  endtask
+
+  task automatic report_core_ready();
+    $display("core ready after release: %0d reg_clk cycles at most", core_ready_most);
+  endtask
+
+  task automatic test_reset_crossings();
+    check_power_up();
+    test_short_core_resets();
+    test_core_reset_after_start();
+    report_core_ready();
+    test_resets_core_first();
+    test_port_reset_again();
+  endtask
+
+  // Power-up with rst_n released first, after `core_edges` clk edges, and
+  // reg_rst_n after five reg_clk cycles. s_axis_tready is judged from the
+  // third clk edge on, once the core's reset has acted from any start.
+  task automatic power_up_core_first(int core_edges);
+    powered_up_core_first = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        power_up_watch = 1'b1;
+      end
+      begin
+        repeat (core_edges) @(posedge clk);
+        #(clock_period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (5) @(posedge reg_clk);
+        #(1.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   // Main
 
   initial begin : main
@@ -1544,9 +2004,11 @@ module acq_engine_tb;
     port_filler = new(64'(seed) ^ 64'hB5297A4D);
 
     // both resets for eight port cycles, with both clocks running
-    reset_both(45.0);
+    if (test_name == "reset_crossings" || test_name == "resets_core_first") power_up_core_first(5 + seed % 8);
+    else reset_both(45.0);
     wait_port_cycles(4);
     monitors_on = 1'b1;
+    power_up_watch = 1'b0;
 
     port_access(1'b0, ADDR_INFO, 32'b0, info, latency);
     normal_latency = latency;
@@ -1573,6 +2035,11 @@ module acq_engine_tb;
       "start_window": watchdog_cycles = 420000;
       "test_mode":    watchdog_cycles = 120000;
       "gap_cost":     watchdog_cycles = 560000;
+      "reset_crossings": watchdog_cycles = 450000;
+      "short_core_resets": watchdog_cycles = 250000;
+      "core_reset_after_start": watchdog_cycles = 100000;
+      "resets_core_first": watchdog_cycles = 80000;
+      "port_reset_again": watchdog_cycles = 40000;
       default:        watchdog_cycles = 180000;
     endcase
     watchdog_ns = watchdog_cycles * clock_period_ns;
@@ -1588,6 +2055,20 @@ module acq_engine_tb;
       "registers":    test_registers();
       "test_mode":    test_test_mode();
       "gap_cost":     test_gap_cost();
+      "reset_crossings": test_reset_crossings();
+      "short_core_resets": begin
+        test_short_core_resets();
+        report_core_ready();
+      end
+      "core_reset_after_start": begin
+        test_core_reset_after_start();
+        report_core_ready();
+      end
+      "resets_core_first": begin
+        check_power_up();
+        test_resets_core_first();
+      end
+      "port_reset_again": test_port_reset_again();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -5,6 +5,8 @@ module reset_x_tb;
 
   localparam int RESET_EDGES = 4;
   localparam int HOLD_PORT_CYCLES = 8;
+  localparam int CORE_FIRST_EDGES = 6;
+  localparam int CORE_FIRST_PORT_CYCLES = 150;
   localparam logic [7:0] LAST_ADDRESS = 8'h4c;
 
   // Clocks, asynchronous, the port clock starting late
@@ -55,6 +57,8 @@ module reset_x_tb;
   int core_edges = 0;
   int port_edges = 0;
   int unknown = 0;
+  int not_at_reset = 0;
+  bit core_first = 1'b1;
 
   always @(posedge clk) core_edges++;
   always @(posedge reg_clk) port_edges++;
@@ -64,6 +68,10 @@ module reset_x_tb;
       if (unknown < 10)
         $error("reset x: s_axis_tready is %b after core edge %0d", s_axis_tready, core_edges);
       unknown++;
+    end else if (core_first && core_edges >= RESET_EDGES && s_axis_tready !== 1'b0) begin
+      if (not_at_reset < 10)
+        $error("reset x: s_axis_tready is %b after core edge %0d with no START", s_axis_tready, core_edges);
+      not_at_reset++;
     end
   end
 
@@ -73,14 +81,39 @@ module reset_x_tb;
         $error("reset x: after port edge %0d reg_ack %b, reg_irq %b, reg_rdata %h, scan_out %b",
                port_edges, reg_ack, reg_irq, reg_rdata, scan_out);
       unknown++;
+    end else if (core_first && port_edges >= RESET_EDGES && {reg_ack, reg_irq, reg_rdata} !== '0) begin
+      if (not_at_reset < 10)
+        $error("reset x: after port edge %0d with no request reg_ack %b, reg_irq %b, reg_rdata %h",
+               port_edges, reg_ack, reg_irq, reg_rdata);
+      not_at_reset++;
     end
   end
 
-  // Resets held with the clocks running, then released apart, then a read of
-  // every address so that the read data path is seen too
+  // Power-up with rst_n released first, before the port's reset has acted,
+  // so that the core leaves reset while the port's request and
+  // configuration are still unknown. No pass may start, and the outputs
+  // stay at their reset values.
+  initial begin
+    repeat (CORE_FIRST_EDGES) @(posedge clk);
+    #0.17 rst_n = 1'b1;
+  end
+
+  initial begin
+    repeat (5) @(posedge reg_clk);
+    #0.1 reg_rst_n = 1'b1;
+  end
+
+  // Then both resets held with the clocks running, released apart once the
+  // port's reset has acted, and a read of every address so that the read
+  // data path is seen too
   int reads = 0;
 
   initial begin
+    repeat (CORE_FIRST_PORT_CYCLES) @(posedge reg_clk);
+    core_first = 1'b0;
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (HOLD_PORT_CYCLES) @(posedge reg_clk);
     #0.1 rst_n = 1'b1;
     repeat (3) @(posedge reg_clk);
@@ -98,11 +131,12 @@ module reset_x_tb;
     end
     repeat (8) @(posedge reg_clk);
 
-    if (unknown == 0)
-      $display("reset x: PASS, outputs known from edge %0d of each reset, %0d reads after release",
+    if (unknown == 0 && not_at_reset == 0)
+      $display("reset x: PASS, outputs known from edge %0d of each reset, at reset values with rst_n released first, %0d reads after release",
                RESET_EDGES, reads);
     else
-      $display("reset x: FAIL, %0d samples with X or Z", unknown);
+      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first",
+               unknown, not_at_reset);
     $finish;
   end
 
