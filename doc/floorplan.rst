@@ -92,6 +92,9 @@ Pins
 
 The stream pins stop 0.096 um short of the notch edge, because the router
 treats the notch as a wide obstruction and wants wide-metal spacing to it.
+Release 1.0's pin placer set the register pins after the first global
+placement. Every later build takes all 116 pins from that layout
+(``layout/pins_112.csv``), so that it drops into 1.0's place.
 
 Power grid
 ==========

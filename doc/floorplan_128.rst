@@ -413,7 +413,9 @@ The stream pins keep the capture memory's pin order (interface
 specification, section Sample stream) and sit in the middle of the notch's
 134.1 um edge, over the fence, 0.096 um short of the edge as in 1.0. The
 register pins take the band's 53.3 um of the left edge, where 78 pins at the
-placer's least spacing of 0.192 um need 15 um. The middle of the bottom edge
+placer's least spacing of 0.192 um need 15 um. Release 2.0's pin placer
+set them, and every later build takes all 116 pins from that layout
+(``layout/pins_128.csv``). The middle of the bottom edge
 (x = 167.67 um) falls on the SRAM pair of groups 4 and 5, so ``scan_en`` and
 ``test_mode`` stand in the gaps on either side, about 25 um from it. Signals
 route on M1 to M7, with M2 to M7 open to the router and clocks from M4 up.

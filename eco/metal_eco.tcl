@@ -173,7 +173,11 @@ puts "eco: interrupt gate [$irq_gate getName] ([master_of $iterm]), done on $don
 # rdata_q[8]'s D is an inverter of the read mux's inverted bit. Bit 4 of INFO
 # is 1 (112 correlators), so rdata_q[4]'s D is the read enable whenever the
 # address is INFO, and bit 8 takes it then.
+# Repair buffers may stand between the two.
 set info_inverter [[driver [pin_net $rdata_8 D]] getInst]
+while { [string match BUF* [[$info_inverter getMaster] getName]] } {
+  set info_inverter [[driver [pin_net $info_inverter A]] getInst]
+}
 if { ![string match INV* [[$info_inverter getMaster] getName]] } {
   fail "rdata_q\[8\]'s D comes from [[$info_inverter getMaster] getName], not an inverter"
 }

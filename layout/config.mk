@@ -63,6 +63,16 @@ export IO_PLACER_H     = M4
 export IO_PLACER_V     = M5
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 
+# Every signal pin where release 1.0's routed layout has it, so that a
+# rebuild drops into 1.0's place in the chip. Without PIN_LIST the pins are
+# placed as above, which is how pins_112.csv was made.
+export PIN_LIST = $(LAYOUT_DIR)/pins_112.csv
+
+# Scan chains start and end on core-clock flops
+# The scan inputs are timed against clk, and a chain that started at a
+# reg_clk flop left -0.43 ps of hold at FF after repair on the pins above.
+export SCAN_CORE_CLOCK_ENDS = 1
+
 # Placement
 # Ports get no buffers: the register behind each pin drives it or is driven
 # by it directly, and pins.tcl weights those nets so the register sits at the

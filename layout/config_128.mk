@@ -21,3 +21,9 @@ export SPARE_PORT_CLOCK = reg_clk
 # Broadcast leaves
 # The leaves are left out of the front-end fence, where release 1.0 has them.
 export FENCE_FREE_LEAVES = 1
+
+# Pins
+# Every signal pin where release 2.0's routed layout has it, so that a
+# rebuild of the part drops into 2.0's place in the chip. pins_128.csv was
+# made from 2.0's layout, whose pins were placed as in config.mk.
+export PIN_LIST = $(LAYOUT_DIR)/pins_128.csv
