@@ -81,8 +81,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The port's reset pin also has a two-flop synchronizer on clk in the
 # sequencer, so that the core sees a port reset before the port's logic has
-# acted. Its budget is the port's, which no core period can meet.
-set_false_path -from [get_ports reg_rst_n] -to [get_clocks clk]
+# acted. Its arrival counts the port's budget of 2,500 ps from reg_clk, so
+# the bound is that budget plus one core period inside the block.
+set_max_delay 3125 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
 
 # Core to port: acknowledge, status flags and results held while done is high
 set_max_delay 625 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
