@@ -330,7 +330,11 @@ if { $info_select eq "" } {
 set info_read_low [place_gate [spare ${home}_nand2_1] [list A $read_4 B $info_select] eco_info_read_n]
 set read_8_new_low [place_gate [spare ${home}_mux_0] \
   [list A1 $read_8_low A2 $info_read_low] eco_info_read_8_n]
-reconnect $info_inverter A $read_8_new_low
+
+# The cluster's buffer drives the wire to the read-data register, which can
+# lie too far from the cluster for the AO22's slew limit
+set read_8_driven [place_gate [spare ${home}_buf_0] [list A $read_8_new_low] eco_info_read_8_buffered]
+reconnect $info_inverter A $read_8_driven
 
 # Reroute
 global_route -start_incremental
