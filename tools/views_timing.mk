@@ -104,12 +104,12 @@ $(eval $(call LIBERTY_SESSION,$(LIBERTY_CHECK),fast,model,$(VIEWS)/acq_engine_ff
 check-liberty-views: $(LIBERTY_RESULTS)
 	python3 scripts/check_liberty_views.py $^ | tee $(LIBERTY_CHECK)/report.txt; exit $${PIPESTATUS[0]}
 
-# The same check on an SS model whose setup of reg_rst_n, for a rising
-# input, is 5 ps smaller at every point of its table, so the model is
-# optimistic
+# The same check on an SS model whose setup of reg_rst_n to reg_clk, for a
+# rising input, is 5 ps smaller at every point of its table, so the model is
+# optimistic. reg_rst_n also has arcs to clk, which come first.
 $(LIBERTY_FAULT)/acq_engine_ss.lib: $(VIEWS)/acq_engine_ss.lib
 	@mkdir -p $(@D)
-	perl -0pe 's{(pin\("reg_rst_n"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?[\d.]+/$$& - 5/ger)}se' $< > $@
+	perl -0pe 's{(pin\("reg_rst_n"\) \{.*?related_pin : "reg_clk";\s*timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?[\d.]+/$$& - 5/ger)}se' $< > $@
 	! cmp -s $< $@
 
 $(eval $(call LIBERTY_SESSION,$(LIBERTY_FAULT),slow,model,$(LIBERTY_FAULT)/acq_engine_ss.lib))
