@@ -79,8 +79,10 @@ eco: $(ECO_RESULTS)/6_final.odb
 # stage, and overflow from release 1.0's global route: the incremental route
 # of the ECO writes no congestion report.
 ECO_CHECKS := $(ECO_DIR)/checks
+# SYNTH_RTL too, so that a synthesis that the checks find stale is made from
+# the patched RTL and not from release 1.0's
 ECO_CHECK_VARIABLES := FLOW_VARIANT=eco LAYOUT_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_CHECKS) \
-    SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_RTL="$(ECO_RTL)" CHECK_STAGE=6_final
+    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" CHECK_RTL="$(ECO_RTL)" CHECK_STAGE=6_final
 
 .PHONY: eco-checks eco-check-flow eco-check-floorplan eco-equiv
 eco-checks: eco-check-flow eco-check-floorplan
