@@ -723,3 +723,23 @@ and hold slacks of +16.3 ps at SS and +7.7 ps at FF. The timing models of
 (``make view-checks PART=128``, run 10), of the same cause as in 1.0 (see
 Hand-off views). The worst is the setup of ``s_axis_tvalid`` at SS, 38.1 ps
 above the routed design's, and ``reg_req`` is 4.3 ps pessimistic.
+
+Releases 1.0.1 to 3.0.1
+=======================
+
+Releases 1.0.1, 1.1.1, 2.0.1 and 3.0.1 are 1.0, 1.1, 2.0 and 3.0 with the
+reset crossings between the register port and the core mended
+(specification, section Crossings). Each was laid out again from its RTL,
+and 1.1.1 is again a metal-only ECO of 1.0.1. For the chip they keep their
+release's outline, pins, pin order, port budgets, grid and bumps, and every
+pin stands where the release's routed layout has it. INFO reads as in the
+release, and firmware that follows the interface specification needs no
+change.
+
+Two things change at the block's edge. ``reg_rst_n`` now also feeds a
+two-flop synchronizer on ``clk`` in the sequencer, and the constraints bound
+that path to the port's 2,500 ps budget plus one core period. After a core
+reset, CORE_READY reads 1 again at most 11 ``reg_clk`` cycles and 9 ``clk``
+cycles after ``rst_n`` is released (interface specification, section
+Register map). The figures of these releases are in run 17. Of their
+hand-off views only 1.1.1's were written again and read back (in CI).

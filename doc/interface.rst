@@ -157,10 +157,10 @@ both high. ``reg_ack`` is high for one cycle a transfer, and for a read
 ``reg_rdata`` holds the data in that cycle. Outside a port reset, every
 request other than a configuration write in the start window is acknowledged
 in the cycle after ``reg_req`` is first seen. A read returns the value that
-the register held in the cycle before ``reg_ack`` rises. After the transfer the requester may drop
-``reg_req`` or present the next request at once. Writes take effect at the
-transfer. Addresses that the map does not list read as zero and ignore
-writes, and they are acknowledged like any other.
+the register held in the cycle before ``reg_ack`` rises. After the transfer
+the requester may drop ``reg_req`` or present the next request at once.
+Writes take effect at the transfer. Addresses that the map does not list
+read as zero and ignore writes, and they are acknowledged like any other.
 
 Register map
 ------------

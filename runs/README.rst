@@ -211,3 +211,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 38,236
      - SIGNOFF PASS for all four in one make signoff (267.2 min, peak 45.3 GB at three chains of four jobs), DEFs unchanged; grade --release PASS (30 checks, 102.4 min); views pass; release 3.0
+   * - `17 <17-reset-crossings.rst>`_
+     - d2173fd
+     - reset crossings mended: all four configurations laid out again on their release's pins, sign-off of each
+     - +21.5 (3.0.1)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 38,462 (3.0.1)
+     - SIGNOFF PASS for 1.0.1, 2.0.1 and 3.0.1 (29 checks each, ``--record``); 1.1.1 failed equiv on a netlist made from 1.0's RTL, not run again; CI 30 of 30
