@@ -32,7 +32,8 @@ the [integration notes](doc/integration.rst) its use in a chip, and [runs/](runs
 Releases are named by commit, with no tag. Releases x.y.1 read the same INFO as x.y, and
 1.0.1 and 2.0.1 take every pin from their release's layout (`layout/pins_112.csv`,
 `layout/pins_128.csv`). Revision 1.1 lives in `eco/` (RTL and bench
-patches and the ECO stage), and `rtl/`, `tb/` and the constraints stay those of 1.0.
+patches and the ECO stage), and `rtl/`, `tb/` and the constraints are those of 1.0.1
+(1.0's at 1c8eb75).
 The 128-correlator part adds `part128/` (its correlator count as the RTL's default),
 `layout/config_128.mk` and `signoff/acq_engine_128.toml`, and builds in `build/acq_engine_128`.
 INFO[7:0] reads 112 or 128. The 1.6 GHz grade adds `part1600/` (an empty RTL patch: its RTL is
