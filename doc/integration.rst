@@ -626,6 +626,18 @@ agree within 1 ps on the same paths. The chip therefore sees the stream
 input's setup about 21 ps worse than it is. The check's report lists every
 such arc.
 
+From release 1.0.1 on, ``reg_rst_n`` also has setup arcs to ``clk``, for
+the sequencer's synchronizer of the port reset. The constraints bound that
+path with ``set_max_delay -ignore_clock_latency``, and under such a bound
+the core clock's tree delay to the synchronizer is not taken out of the
+path. The model writer takes it out of every setup arc, as a check between
+registers needs, so the view session adds it back into these two tables
+(227.05 ps at SS and 141.76 ps at FF in 1.1.1's views, run 17) and prints
+what it added. The check compares them in rows of kind ``maxdelay``: the
+data delay from the pin plus the setup time, with no clock delay taken out.
+Models written without that step left the chip 227 ps more of the bound
+than the design has at SS (run 17, 1.0.1's first views).
+
 Not checked, or estimated
 =========================
 

@@ -9,14 +9,14 @@ from collections import defaultdict
 
 CORNERS = ("slow", "fast")
 TOLERANCE_PS = 2.0
-KINDS = ("setup", "hold", "late", "early")
+KINDS = ("setup", "hold", "maxdelay", "late", "early")
 
 # A model may only err to the safe side: a larger setup or hold, a later
 # late output or an earlier early one. Such differences beyond the tolerance
 # are listed, and any difference the other way fails.
-PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "recovery": 1, "removal": 1, "late": 1, "early": -1}
+PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "recovery": 1, "removal": 1, "maxdelay": 1, "late": 1, "early": -1}
 
-INPUT_LINE = re.compile(r"input (\S+) (rise|fall) (setup|hold|recovery|removal) (\S+) (-?\d+\.\d+)$")
+INPUT_LINE = re.compile(r"input (\S+) (rise|fall) (setup|hold|recovery|removal|maxdelay) (\S+) (-?\d+\.\d+)$")
 OUTPUT_LINE = re.compile(r"output (\S+) (rise|fall) (late|early) (\S+) (-?\d+\.\d+)$")
 
 
@@ -165,8 +165,10 @@ def main():
         if model is None:
             continue
         clocks = defaultdict(set)
+        # Bounds under set_max_delay are crossings, timed apart
         for port, edge, kind, clock in model["figures"]:
-            clocks[bus(port)].add(clock)
+            if kind != "maxdelay":
+                clocks[bus(port)].add(clock)
         crossing = sorted(port for port, found in clocks.items() if len(found) > 1)
         if crossing:
             faults.append(f"{corner}: model ports timed against both clocks: {', '.join(crossing)}")

@@ -86,21 +86,30 @@ puts $out "corner $::env(CHECK_CORNER)"
 # Setup and hold at the inputs
 # Setup is the data delay less the capture clock's delay plus the flop's
 # setup time; hold is the clock's delay less the data delay plus the hold
-# time. Ends under set_max_delay are crossings, which the model leaves out.
+# time. An end under set_max_delay -ignore_clock_latency (reg_rst_n into the
+# core's synchronizer of the port reset) gives a "maxdelay" figure: the data
+# delay plus the setup time, with no clock delay taken out.
 foreach port $inputs {
   set found 0
   foreach edge { rise fall } {
     foreach side { max min } {
       set figures {}
       foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        if { [$end is_unconstrained] || ![$end is_check] } {
+        if { [$end is_unconstrained] } {
           continue
         }
         set data [expr { [ps [$end data_arrival_time]] - [ps [[[$end path] start_path] arrival]] }]
-        set clock [ps [$end target_clk_delay]]
         set margin [ps [$end margin]]
-        set value [expr { $side eq "max" ? $data - $clock + $margin : $clock - $data + $margin }]
-        set key "[$end check_role] [get_name [$end target_clk]]"
+        if { [$end is_check] } {
+          set clock [ps [$end target_clk_delay]]
+          set value [expr { $side eq "max" ? $data - $clock + $margin : $clock - $data + $margin }]
+          set key "[$end check_role] [get_name [$end target_clk]]"
+        } elseif { [$end is_path_delay] && $side eq "max" } {
+          set value [expr { $data + $margin }]
+          set key "maxdelay [get_name [$end target_clk]]"
+        } else {
+          continue
+        }
         if { ![dict exists $figures $key] || $value > [dict get $figures $key] } {
           dict set figures $key $value
         }

@@ -18,6 +18,103 @@ source $::env(VIEW_TIMER)
 set views $::env(VIEW_DIR)
 write_timing_model -library_name acq_engine_$suffix $views/acq_engine_$suffix.lib
 
+# Inputs bounded by set_max_delay -ignore_clock_latency
+# The writer takes the capture clock's tree delay out of every setup arc, as
+# a check between registers needs. An input whose paths to a clock end under
+# a bound that ignores clock latency (reg_rst_n into the core's synchronizer
+# of the port reset) must keep that delay in its arcs to that clock, or the
+# model leaves more of the bound than the design does. The tree delay to the
+# path's end register at this corner goes back into each value of those
+# setup tables, for a rising and a falling input apart.
+proc bounded_inputs {} {
+  set found {}
+  foreach port [all_inputs] {
+    if { [sta::is_clock_src [sta::get_port_pin $port]] } {
+      continue
+    }
+    set name [get_full_name $port]
+    foreach edge { rise fall } {
+      set checked {}
+      set bounded {}
+      foreach end [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if { [$end is_unconstrained] } {
+          continue
+        }
+        set clock [get_name [$end target_clk]]
+        if { [$end is_path_delay] } {
+          # The bound ignores latency, so the end's own clock delay is zero;
+          # the clock path to the end register still has its arrival.
+          set clock_path [$end target_clk_path]
+          if { $clock_path eq "NULL" } {
+            error "timing model: no clock path to the end of $name's bounded path"
+          }
+          set arrival [expr { [$clock_path arrival] - [[$end target_clk_edge] time] }]
+          dict set bounded $clock [sta::time_sta_ui $arrival]
+        } elseif { [$end is_check] } {
+          lappend checked $clock
+        }
+      }
+      dict for { clock delay } $bounded {
+        if { $clock in $checked } {
+          error "timing model: $name has both bounded and checked paths to $clock"
+        }
+        dict set found $name $clock $edge $delay
+      }
+    }
+  }
+  return $found
+}
+
+proc add_to_setup_tables { file additions } {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set edited {}
+  set result {}
+  foreach line $lines {
+    if { [regexp {^    pin\("([^"]+)"\) \{$} $line -> pin] } {
+    } elseif { [regexp {^      timing\(\) \{$} $line] } {
+      set related ""
+      set type ""
+    } elseif { [regexp {^        related_pin : "([^"]+)";$} $line -> related] } {
+    } elseif { [regexp {^        timing_type : (\S+);$} $line -> type] } {
+    } elseif { [regexp {^        (rise|fall)_constraint\(\S+\) \{$} $line -> table] } {
+    } elseif { [regexp {^        \}$} $line] } {
+      set table ""
+    } elseif { $table ne "" && $type eq "setup_rising" && [dict exists $additions $pin $related $table]
+               && [regexp {^ *(values\()?"} $line] } {
+      set delay [dict get $additions $pin $related $table]
+      set line [regsub -all -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $line "\[format %.2f \[expr {&+$delay}\]\]"]
+      set line [subst -nobackslashes -novariables $line]
+      dict set edited "$pin $related $table" 1
+    }
+    lappend result $line
+  }
+  dict for { pin clocks } $additions {
+    dict for { clock edges } $clocks {
+      dict for { edge delay } $edges {
+        if { ![dict exists $edited "$pin $clock $edge"] } {
+          error "timing model: no setup table of $pin to $clock for a $edge input in $file"
+        }
+        puts [format "timing model: %s to %s, %s input: clock tree delay %.2f ps added to the setup table" \
+          $pin $clock $edge $delay]
+      }
+    }
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+}
+
+if { [sta::unit_scale_abbreviation time] ne "p" } {
+  error "timing model: the timer's time unit is not ps"
+}
+add_to_setup_tables $views/acq_engine_$suffix.lib [bounded_inputs]
+
 # Abstract and port list
 # Neither depends on the corner, so the slow session alone writes them.
 if { $corner eq "slow" } {
