@@ -14,19 +14,19 @@ acq_engine,synth_cells,83796
 acq_engine,timed_endpoints,80858
 acq_engine,wire_length_um,440378
 acq_engine-eco,bench_pass_overhead_cycles,29076
-acq_engine-eco,cell_area_um2,13562.5
+acq_engine-eco,cell_area_um2,13713
 acq_engine-eco,core_area_um2,65396
 acq_engine-eco,die_area_um2,66528.5
-acq_engine-eco,excepted_endpoints,622
-acq_engine-eco,exceptions,7
-acq_engine-eco,hold_slack_ns,0.00858
-acq_engine-eco,max_delays_ns,0.68
+acq_engine-eco,excepted_endpoints,627
+acq_engine-eco,exceptions,8
+acq_engine-eco,hold_slack_ns,0.007947
+acq_engine-eco,max_delays_ns,3.86
 acq_engine-eco,period_ns,0.68
-acq_engine-eco,power_mw,66.0205
-acq_engine-eco,setup_slack_ns,0.019013
-acq_engine-eco,synth_cells,83735
-acq_engine-eco,timed_endpoints,80788
-acq_engine-eco,wire_length_um,425016
+acq_engine-eco,power_mw,67.2372
+acq_engine-eco,setup_slack_ns,0.022495
+acq_engine-eco,synth_cells,83791
+acq_engine-eco,timed_endpoints,80858
+acq_engine-eco,wire_length_um,440667
 acq_engine_128,bench_pass_overhead_cycles,33171
 acq_engine_128,cell_area_um2,15154.5
 acq_engine_128,core_area_um2,73766.1
