@@ -563,9 +563,11 @@ register on ``reg_clk``.
 Hand-off views
 ==============
 
-``make views`` writes the views of release 1.1 into
+``make views`` writes the views of revision 1.1 into
 ``build/acq_engine/views/1.1/``, and ``make views RELEASE=1.0`` those of
-release 1.0 into ``views/1.0/``. ``make view-checks`` (with the same
+release 1.0 into ``views/1.0/``; from the present tree these are releases
+1.1.1 and 1.0.1 (``PART=128`` and ``PART=1600`` write 2.0.1's and 3.0.1's
+into the part's ``views/2.0/`` and ``views/3.0/``). ``make view-checks`` (with the same
 ``RELEASE``) loads the abstract, the constraints and the timing models
 again. The file names are the same for both releases.
 
@@ -681,9 +683,12 @@ Everything else in these notes holds for 1.1, apart from the measured
 figures. The pins and their positions, the outline and the notch, the
 abstract, the clocks, the constraints and the port budgets, the supply grid
 and the bump feed points are those of 1.0. No cell is added or moved, the
-new gates are four spare cells of the register port's cluster (floorplan
-document, section Spare cells), and only the nets whose pins change are
-routed again. No clock net is among them.
+new gates are four spare cells of the register port's cluster in 1.1 and
+seven in 1.1.1, whose read path also takes the cluster's spare buffer
+(floorplan document, section Spare cells), and the router routes again the nets
+whose pins change. In 1.1.1 it also moved the wires of 8 signal nets
+beside them, with their connections unchanged (run 17). No clock net is
+among them.
 
 In run 09 the ECO left every figure of these notes as it was in run 08,
 apart from the register port's own paths. Setup stays at +19.0 ps at SS,
@@ -753,5 +758,7 @@ two-flop synchronizer on ``clk`` in the sequencer, and the constraints bound
 that path to the port's 2,500 ps budget plus one core period. After a core
 reset, CORE_READY reads 1 again at most 11 ``reg_clk`` cycles and 9 ``clk``
 cycles after ``rst_n`` is released (interface specification, section
-Register map). The figures of these releases are in run 17. Of their
-hand-off views only 1.1.1's were written again and read back (in CI).
+Register map). The timing models of these releases carry setup arcs of
+``reg_rst_n`` to ``clk`` that keep the core clock's tree delay (section
+Hand-off views). The views of all four were written and read back in
+run 17, where their figures are.

@@ -146,8 +146,8 @@ working build, four jobs each, side by side: 1.0.1 from 21:15 to 22:07 UTC,
 eco-checks`` had found the revision's netlist older than the changed
 constraints and rebuilt it from release 1.0's RTL (byte for byte 1.0's),
 so the sign-off compared the ECO netlist with 1.0's function. The checks
-now synthesize from the patched RTL (d2173fd); the revision's
-sign-off was not run again before the stop. A clean
+now synthesize from the patched RTL (d2173fd), and the revision's
+sign-off passed on the next try (section Revision 1.1.1's sign-off). A clean
 clone of b3f4da4 built the same DEFs byte for byte in CI (md5 b8d9bf3e for
 1.0.1, 699d01bc for 1.1.1, f424d416 for 2.0.1, 5318aaa0 for 3.0.1).
 Report lines::
@@ -186,6 +186,129 @@ handler when CI joined four sign-off runs (peak 47.3 GB sampled), and was
 stopped when the early sign-off in CI failed its constrained check on the
 false path of ``reg_rst_n`` (commit 809404c). Three runs side by side at
 four jobs peaked at 43.4 GB.
+
+Revision 1.1.1's sign-off
+=========================
+
+``make eco-checks`` had synthesized the revision's netlist from the patched
+RTL again at 23:15 UTC. ``signoff run signoff/acq_engine_eco.toml --record
+-j 8 --out build/signoff/acq_engine-eco`` then ran on the working build
+(ECO DEF md5 699d01bc, as CI built it) from 23:46 to 00:58 UTC, beside the
+release run of 1.0.1 and the hand-off views. Report lines::
+
+    PASS  crossings    11 of 11 items passed, 215 s
+    PASS  frozen       6 of 6 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 637 s
+    PASS  bench        16 of 16 items passed, 1505 s
+    PASS  ir           2 of 2 items passed, 2348 s
+    PASS  gatesim      24 of 24 items passed, 2748 s
+    PASS  drc          3 of 3 items passed, 2994 s
+    PASS  mutants      2 of 2 items passed, 3059 s
+    PASS  goals        7 of 7 items passed, 0 s
+            note: nets_rerouted = 22, with no bound
+    PASS  faults       2 of 2 items passed, 1238 s
+    figures: bench_pass_overhead_cycles=29076 synth_cells=83791 die_area_um2=66529 core_area_um2=65396 cell_area_um2=13713 wire_length_um=4.4067e+05 power_mw=67.237 period_ns=0.68 setup_slack_ns=0.022495 hold_slack_ns=0.007947 timed_endpoints=80858 exceptions=8 excepted_endpoints=627 max_delays_ns=3.86
+    SIGNOFF PASS acq_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Frozen found 0 changes in base layers, placement, pins, pin order, outline
+and clock tree against 1.0.1's database, and the goals 0 cells added,
+removed, resized or moved. Drop 2.44% VDD and 2.08% VSS at 67.2 mW, coverage
+100% lines and branches, mutants 93.3% and 95.0% with the same three
+survivors as 1.0.1. The sign-off counts 22 rerouted nets where the ECO
+stage names 14. A comparison of the NETS sections of the two DEFs found
+22 nets whose entries differ: the ECO's 14 (7 new, 7 with new connections)
+and 8 with the same connections and new wires (``net3892``, ``net4351``,
+``u_regs._0187_``, three nets of ``u_fft.u_delay64`` and two of
+``u_fft.u_pass1_twiddle``), which the router moved while it routed the
+ECO's nets. The run wrote the revision's record rows (35032c7).
+
+Release runs
+============
+
+``signoff run signoff/NAME.toml --release -j 4``, each with an ``--out`` of
+its own, on the same working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Time (UTC)
+     - Verdict
+   * - 1.0.1
+     - 23:56 to 00:55
+     - ``SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 16 of 16)
+   * - 2.0.1
+     - 00:38 to 02:44
+     - ``SIGNOFF PASS acq_engine_128: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (faults 2 of 2, record 16 of 16)
+   * - 3.0.1
+     - 00:56 to 02:57
+     - ``SIGNOFF PASS acq_engine_128_1600: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (faults 2 of 2, record 16 of 16)
+   * - 1.1.1
+     - 01:28 to 03:27
+     - ``SIGNOFF PASS acq_engine-eco: 31 passed; not applicable: antenna, rebuilt, levels`` (frozen 6 of 6, goals 7 of 7, faults 2 of 2, record 16 of 16)
+
+All four ran side by side with the views, CI and the trial layouts below,
+three sign-off runs at most at once; memory peaked at 37.4 GB, sampled each minute (01:10, during CI).
+
+Hand-off views
+==============
+
+``make RELEASE=1.0 views view-checks``, the same with ``RELEASE=1.1``, and
+``make PART=128`` and ``PART=1600 views view-checks`` wrote and read back
+the views of all four releases (23:47 to 00:22 UTC). The first Liberty
+check, of 1.0.1's views, compared for the first time the arcs of
+``reg_rst_n`` to ``clk`` and failed: the model writer had taken the core
+clock's tree delay out of them, but the constraints bound that path with
+``set_max_delay -ignore_clock_latency``, so the models left the chip 227 ps
+(SS) and 142 ps (FF) more of the bound than the routed design has::
+
+    slow   reg_rst_n      maxdelay clk         1    -25.02    202.12 -227.14  reg_rst_n fall     FAIL (2 arcs optimistic by over 2 ps)
+    fast   reg_rst_n      maxdelay clk         1    -24.90    116.79 -141.69  reg_rst_n rise     FAIL (2 arcs optimistic by over 2 ps)
+
+The view session now adds the tree delay to the synchronizer's first flop
+back into those two setup tables (44595e6), and the Liberty fault twin
+lowers them by 5 ps as well (13b572a). All four releases' views were
+written again with it and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0.1
+     - 1.1.1
+     - 2.0.1
+     - 3.0.1
+   * - abstract (8 items)
+     - PASS, 315.9 x 210.6 um, 116 pins
+     - PASS, as 1.0.1
+     - PASS, 335.34 x 223.56 um, 116 pins
+     - PASS, as 2.0.1; drop-in on 2.0.1's abstract PASS (118 pins, same SIZE, 61 obstruction shapes)
+   * - SDC views, each group within 1.0 ps
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - tree delay added to ``reg_rst_n``'s setup to ``clk``, SS and FF
+     - 227.04 ps, 141.75 ps
+     - 227.05 ps, 141.76 ps
+     - 231.76 ps, 144.54 ps
+     - 257.29 ps, 162.48 ps
+   * - ``reg_rst_n`` maxdelay, model less routed, SS and FF
+     - -0.10 ps, +0.09 ps
+     - -0.09 ps, +0.09 ps
+     - +0.04 ps, +0.03 ps
+     - -0.02 ps, -0.05 ps
+   * - Liberty: arcs optimistic, pessimistic by over 2 ps
+     - 0, 6 (up to 29.10 ps)
+     - 0, 4 (up to 29.10 ps)
+     - 0, 4 (up to 30.55 ps)
+     - 0, 0
+
+The pessimistic arcs are the setup of ``s_axis_tvalid`` at SS and FF and,
+in 1.0.1 only, of ``reg_req`` at SS (3.3 ps). Each fault twin failed on its
+bad input (abstract M5 over the notch and the bounding box, SDC view 5 ps
+off, Liberty setups of ``reg_rst_n`` 5 ps low on both rows, the grade's
+pin moved by one track).
 
 Before and after
 ================
@@ -257,8 +380,43 @@ Before and after
      - 33,165 to 33,176
      - 33,169 to 33,176
 
-The SLVT share rose in 1.0.1 and 2.0.1 on the fixed pins; the cause was not
-looked into. It stays well under the 28% limit.
+The SLVT share rose in 1.0.1 and 2.0.1. Three extra layouts of 1.0's
+configuration, each in a worktree of its own with the release's
+synthesis and four threads, looked for the cause (no record rows or
+commits came from them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Post-CTS setup before repair
+     - VT swaps (floorplan, CTS, global route)
+     - SLVT share
+   * - 1.0.1 as built
+     - 66 endpoints, WNS -93.7 ps
+     - 20,197, 27,031, 10,331
+     - 12.7%
+   * - 1.0.1's RTL, pins placed freely, scan chains as in 1.0
+     - 64 endpoints, WNS -93.9 ps
+     - 20,197, 12,148, 12,955
+     - 14.4%
+   * - the same with ``reg_rst_n`` to ``clk`` a false path
+     - not read
+     - 20,197, 32,948, 12,328
+     - 13.7%
+   * - 1.0's RTL (c0a6cdf) with the pin list
+     - 31 endpoints, WNS -71.7 ps
+     - 20,171, 12,023, none
+     - 6.5%
+
+Neither the fixed pins, the scan chain ends nor the new bound on
+``reg_rst_n`` brings the share back; the RTL does. The worst paths after
+CTS (``u_fft.delay128_write_data``, ``u_rotate``) do not pass through the
+changed logic, so the share follows the placement that the new netlist
+gets, which leaves about twice as many failing endpoints for repair to
+mend by VT swaps. A fourth layout with the reset-pin bound deleted outright
+left that path under the 680 ps crossing bound (WNS -2,237 ps) and says
+nothing about the share. The share stays well under the 28% limit.
 
 CI
 ==
@@ -270,17 +428,18 @@ views step wrote and checked release 1.1.1's hand-off views: abstract PASS
 and 4 pessimistic by over 2 ps (up to 29.10 ps, ``s_axis_tvalid`` setup at
 FF among them); each fault twin failed, the Liberty twin after b3f4da4.
 
+The same on a clean clone of 35032c7 (the new view writer and check, and
+1.1.1's record rows), beside two release runs: 30 passed, 0 failed,
+01:02 to 01:15 UTC (767 s), the four DEFs again md5 b8d9bf3e, 699d01bc,
+f424d416 and 5318aaa0. Its views step compared ``reg_rst_n``'s arcs to
+``clk`` (+0.09 ps at FF) and the Liberty twin failed on both rows.
+
 Not checked
 ===========
 
-- These sign-off runs used ``--record`` on the working build, not
-  ``--release``, and no ``make signoff`` of a fresh clone ran all four; CI's
-  clean clone built the same four DEFs.
-- The hand-off views of 1.0.1, 2.0.1 and 3.0.1 were not written; 1.1.1's
-  were, in CI. The grade's drop-in check against 2.0.1's abstract did not
-  run, though both take ``layout/pins_128.csv``.
-- The Liberty view check does not compare the new arcs of ``reg_rst_n`` to
-  ``clk``.
+- No ``make signoff`` of a fresh clone ran the four; the sign-off and
+  release runs used the working build, whose DEFs CI's clean clones built
+  byte for byte.
 - The SRAM views are typical-only, the sign-off DRC samples windows, the
   kit has no LVS deck, and three mutants survive, argued unobservable, as
   in run 16.

@@ -220,4 +220,4 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 0
      - 38,462 (3.0.1)
-     - SIGNOFF PASS for 1.0.1, 2.0.1 and 3.0.1 (29 checks each, ``--record``); 1.1.1 failed equiv on a netlist made from 1.0's RTL, not run again; CI 30 of 30
+     - SIGNOFF PASS for all four, ``--record`` (29 checks, 30 for 1.1.1) and ``--release`` (30, 31 for 1.1.1); views of all four pass, the models' ``reg_rst_n`` arcs to ``clk`` mended; SLVT rise traced to placement; CI 30 of 30
