@@ -433,6 +433,8 @@ The same on a clean clone of 35032c7 (the new view writer and check, and
 01:02 to 01:15 UTC (767 s), the four DEFs again md5 b8d9bf3e, 699d01bc,
 f424d416 and 5318aaa0. Its views step compared ``reg_rst_n``'s arcs to
 ``clk`` (+0.09 ps at FF) and the Liberty twin failed on both rows.
+A clean clone of 3c499e0 (this record and the README), alone on the
+machine: 30 passed, 0 failed, 03:30 to 03:41 UTC (632 s).
 
 Not checked
 ===========
