@@ -91,6 +91,7 @@ module acq_engine #(
     .reg_clk          (reg_clk),
     .rst              (port_rst),
     .rst_handshake    (port_rst_handshake),
+    .core_rst_n       (rst_n),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

@@ -12,6 +12,9 @@ module acq_regs #(
   input  logic        rst,
   input  logic        rst_handshake,
 
+  // The core's reset pin, unsynchronized
+  input  logic        core_rst_n,
+
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -116,6 +119,31 @@ module acq_regs #(
     .q   (not_started_sync)
   );
 
+  // After its own reset the port takes no core status until it has seen the
+  // core's reset pin high. At power-up the core's status, and the
+  // synchronizers here that follow it, are unknown until the core's reset
+  // has acted, which may be after the port has left its own reset; with the
+  // pin seen high the core's reset has acted and the synchronizers hold
+  // known values. While it waits, the port sees the core as down.
+  logic core_pin_sync;
+  logic core_wait;
+  logic core_seen_up;
+
+  acq_sync u_sync_core_pin (
+    .clk (reg_clk),
+    .d   (core_rst_n),
+    .q   (core_pin_sync)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    if (rst)
+      core_wait <= 1'b1;
+    else if (core_pin_sync)
+      core_wait <= 1'b0;
+  end
+
+  assign core_seen_up = up_sync & ~core_wait;
+
   // The echo and the not-started edge keep no reset, so a port reset
   // neither disturbs the link nor counts a held not_started again. Both
   // settle within a cycle, well inside the port's own reset.
@@ -131,16 +159,16 @@ module acq_regs #(
   end
 
   always_ff @(posedge reg_clk) begin
-    if (rst)
+    if (rst || core_wait)
       done_seen <= 1'b0;
     else
       done_seen <= done_sync;
   end
 
-  assign core_ok = up_sync & ready_sync;
+  assign core_ok = core_seen_up & ready_sync;
 
-  assign done_rise        = done_sync & ~done_seen;
-  assign not_started_rise = not_started_sync & ~not_started_seen;
+  assign done_rise        = done_sync & ~done_seen & ~core_wait;
+  assign not_started_rise = not_started_sync & ~not_started_seen & ~core_wait;
 
   // Request and acknowledge
   logic [5:0] word;
@@ -159,7 +187,7 @@ module acq_regs #(
   // The core's own busy covers the cycle after a port reset, before running
   // is set again. up_sync can fall a cycle before busy_sync after a core
   // reset, and BUSY must fall in the cycle in which the flag is set.
-  assign core_running = up_sync & busy_sync & ~done_sync & ~not_started_sync;
+  assign core_running = core_seen_up & busy_sync & ~done_sync & ~not_started_sync;
   assign busy_flag    = start_request | running | core_running;
   assign accept      = reg_req & ~ack_q & ~(reg_we & config_word & start_request);
   assign transfer    = reg_req & reg_ack;
@@ -232,7 +260,7 @@ module acq_regs #(
       end
 
       // Core reset: a pending request is dropped, a running pass is aborted
-      if (!up_sync) begin
+      if (!core_seen_up) begin
         start_request <= 1'b0;
         running       <= 1'b0;
         if (running)

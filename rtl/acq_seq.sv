@@ -203,7 +203,9 @@ module acq_seq (
       flush        <= 1'b0;
       post_start   <= 1'b0;
     end else begin
-      if (!core_up && !echo)
+      // While the port is in reset its echo may not yet have been clocked
+      // since power-up, so core up rises only with the port out of reset
+      if (!core_up && !echo && !port_reset)
         core_up <= 1'b1;
       core_ready <= core_up & echo;
       pass_start <= 1'b0;
