@@ -89,6 +89,40 @@ module reset_x_tb;
     end
   end
 
+  // Power-up engines, each on its own clocks and resets
+  bit core_released_first_complete;
+  bit port_released_first_complete;
+  int core_released_first_failures;
+  int port_released_first_failures;
+
+  // The port's first edge comes before the core's reset acts and its second
+  // after the core has left reset, so the port never sees the core in reset
+  reset_x_power_up #(
+    .TITLE              ("power-up with rst_n released first, no port edge in the core's reset"),
+    .CORE_HALF_PERIOD   (0.34),
+    .CORE_RELEASE_EDGES (5),
+    .PORT_RELEASE_EDGES (5),
+    .FIRST_READ_EDGE    (13),
+    .NO_FLAGS           (1'b0)
+  ) core_released_first (
+    .complete (core_released_first_complete),
+    .failures (core_released_first_failures)
+  );
+
+  // With the core clock at 10 ns the port leaves its reset while its core
+  // status synchronizers still hold values from before the core's reset
+  reset_x_power_up #(
+    .TITLE              ("power-up with reg_rst_n released first, core clock at 10 ns"),
+    .CORE_HALF_PERIOD   (5.0),
+    .CORE_RELEASE_EDGES (6),
+    .PORT_RELEASE_EDGES (5),
+    .FIRST_READ_EDGE    (8),
+    .NO_FLAGS           (1'b1)
+  ) port_released_first (
+    .complete (port_released_first_complete),
+    .failures (port_released_first_failures)
+  );
+
   // Power-up with rst_n released first, before the port's reset has acted,
   // so that the core leaves reset while the port's request and
   // configuration are still unknown. No pass may start, and the outputs
@@ -131,12 +165,18 @@ module reset_x_tb;
     end
     repeat (8) @(posedge reg_clk);
 
-    if (unknown == 0 && not_at_reset == 0)
+    // Power-up results
+    wait (core_released_first_complete && port_released_first_complete);
+    core_released_first.report();
+    port_released_first.report();
+
+    if (unknown == 0 && not_at_reset == 0 && core_released_first_failures == 0 &&
+        port_released_first_failures == 0)
       $display("reset x: PASS, outputs known from edge %0d of each reset, at reset values with rst_n released first, %0d reads after release",
                RESET_EDGES, reads);
     else
-      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first",
-               unknown, not_at_reset);
+      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first, %0d failed power-up checks",
+               unknown, not_at_reset, core_released_first_failures + port_released_first_failures);
     $finish;
   end
 
@@ -145,5 +185,218 @@ module reset_x_tb;
     $error("reset x: watchdog, %0d reads done", reads);
     $finish;
   end
+
+endmodule
+
+// Engine brought up from power-up, read until the core is ready, then started
+module reset_x_power_up #(
+  parameter string TITLE              = "",
+  parameter real   CORE_HALF_PERIOD   = 0.34,
+  parameter int    CORE_RELEASE_EDGES = 5,
+  parameter int    PORT_RELEASE_EDGES = 5,
+  parameter int    FIRST_READ_EDGE    = 13,
+  parameter bit    NO_FLAGS           = 1'b0
+) (
+  output bit complete,
+  output int failures
+);
+
+  localparam int READ_SPACING = 4;
+  localparam int READ_LIMIT   = 16;
+  localparam int ACK_LIMIT    = 8;
+  localparam int FILL_LIMIT   = 400;
+
+  localparam logic [7:0]  ADDR_CONTROL  = 8'h04;
+  localparam logic [7:0]  ADDR_STATUS   = 8'h08;
+  localparam logic [31:0] START         = 32'h01;
+  localparam logic [31:0] IRQ_ENABLE    = 32'h02;
+  localparam logic [31:0] FLAGS         = 32'h2f;
+  localparam logic [31:0] READY         = 32'h10;
+
+  // Clocks, the port's first rising edge at 1.37 ns
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  always #(CORE_HALF_PERIOD) clk = ~clk;
+
+  initial begin
+    #1.37 reg_clk = 1'b1;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // Design, the stream always valid
+  logic        rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        s_axis_tready;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+
+  acq_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (16'd0),
+    .s_axis_tvalid (1'b1),
+    .s_axis_tready (s_axis_tready),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_irq       (reg_irq),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      ()
+  );
+
+  // Resets
+  initial begin
+    repeat (CORE_RELEASE_EDGES) @(posedge clk);
+    #0.17 rst_n = 1'b1;
+  end
+
+  initial begin
+    repeat (PORT_RELEASE_EDGES) @(posedge reg_clk);
+    #0.1 reg_rst_n = 1'b1;
+  end
+
+  // Results
+  int          core_edges = 0;
+  int          port_edges = 0;
+  int          reads = 0;
+  int          unknown_reads = 0;
+  int          wrong_reads = 0;
+  int          missing_acks = 0;
+  int          ready_read = 0;
+  logic [31:0] ready_status = '0;
+  bit          started = 1'b0;
+  bit          start_taken = 1'b0;
+  int          unknown_samples = 0;
+  bit          tready_seen = 1'b0;
+  int          fill_edges = 0;
+
+  assign failures = unknown_reads + wrong_reads + missing_acks + unknown_samples +
+                    int'(ready_read == 0) + int'(!start_taken) + int'(!tready_seen);
+
+  always @(posedge clk) core_edges++;
+  always @(posedge reg_clk) port_edges++;
+
+  // From START on, each output on the falling edge of its clock
+  always @(negedge clk) begin
+    if (started) begin
+      if ($isunknown(s_axis_tready)) begin
+        if (unknown_samples < 10)
+          $error("reset x: %s: s_axis_tready is %b after core edge %0d", TITLE, s_axis_tready, core_edges);
+        unknown_samples++;
+      end else if (s_axis_tready) begin
+        tready_seen = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (started && $isunknown(reg_irq)) begin
+      if (unknown_samples < 10)
+        $error("reset x: %s: reg_irq is %b after port edge %0d", TITLE, reg_irq, port_edges);
+      unknown_samples++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started && !tready_seen)
+      fill_edges++;
+  end
+
+  // Register transfer. The acknowledge and the read data are taken on the
+  // falling edge, away from the netlist's flops switching on the rising one.
+  task automatic transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output int cycles);
+    cycles = 0;
+    #0.1;
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < ACK_LIMIT);
+    read_data = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      $error("reset x: %s: no acknowledge to address %h after port edge %0d", TITLE, address, port_edges);
+      missing_acks++;
+    end
+    @(posedge reg_clk);
+    #0.1;
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
+  endtask
+
+  initial begin
+    automatic logic [31:0] status;
+    automatic int cycles;
+
+    repeat (FIRST_READ_EDGE) @(posedge reg_clk);
+
+    // STATUS until the core is ready
+    do begin
+      transfer(1'b0, ADDR_STATUS, 32'd0, status, cycles);
+      reads++;
+      if ($isunknown(status)) begin
+        if (unknown_reads < 10)
+          $error("reset x: %s: STATUS read %0d is %h", TITLE, reads, status);
+        unknown_reads++;
+      end else if ((NO_FLAGS && (status & FLAGS) != 0) || (status[4] && status != READY)) begin
+        $error("reset x: %s: STATUS read %0d is %h with no START", TITLE, reads, status);
+        wrong_reads++;
+      end
+      if (status[4] === 1'b1) begin
+        ready_read   = reads;
+        ready_status = status;
+      end
+      repeat (READ_SPACING - cycles) @(posedge reg_clk);
+    end while (ready_read == 0 && reads < READ_LIMIT);
+    if (ready_read == 0)
+      $error("reset x: %s: CORE_READY not seen in %0d STATUS reads", TITLE, reads);
+
+    // START with the interrupt enabled
+    started = 1'b1;
+    transfer(1'b1, ADDR_CONTROL, START | IRQ_ENABLE, status, cycles);
+    transfer(1'b0, ADDR_STATUS, 32'd0, status, cycles);
+    if ($isunknown(status)) begin
+      $error("reset x: %s: STATUS is %h after START", TITLE, status);
+      unknown_reads++;
+    end
+    start_taken = status[0] === 1'b1 && status[2] === 1'b0;
+    if (!start_taken)
+      $error("reset x: %s: START not taken, STATUS %h", TITLE, status);
+
+    // Tap chain filled
+    while (!tready_seen && fill_edges < FILL_LIMIT)
+      @(posedge clk);
+    if (!tready_seen)
+      $error("reset x: %s: s_axis_tready not high in %0d core edges after START", TITLE, fill_edges);
+
+    complete = 1'b1;
+  end
+
+  task automatic report();
+    if (failures == 0)
+      $display("reset x: %s: PASS, STATUS %h at read %0d, START taken, s_axis_tready high %0d core edges after it",
+               TITLE, ready_status, ready_read, fill_edges);
+    else
+      $display("reset x: %s: FAIL, %0d of %0d STATUS reads with X or Z, %0d with a flag set, %0d without acknowledge, CORE_READY %s, START %s, %0d samples of s_axis_tready or reg_irq with X or Z, s_axis_tready %s",
+               TITLE, unknown_reads, reads + 1, wrong_reads, missing_acks,
+               ready_read == 0 ? "never seen" : "seen", start_taken ? "taken" : "not taken",
+               unknown_samples, tready_seen ? "seen high" : "never high");
+  endtask
 
 endmodule
