@@ -134,9 +134,10 @@ set rdata_4     [find_register {u_regs.rdata_q\[4\]}]
 set rdata_8     [find_register {u_regs.rdata_q\[8\]}]
 
 # Interrupt gate
-# reg_irq's D comes from an AND of done, irq_enable and the reset through
-# buffers and pairs of inverters; that AND's done input takes the OR of the
-# three flags instead.
+# reg_irq's D comes through buffers and inverters from an AND of done,
+# irq_enable and the reset, or from an OR of their complements behind an odd
+# number of inverters. The gate's done input takes the OR of the three flags
+# instead, or its complement.
 set iterm [driver [pin_net $irq D]]
 set inversions 0
 while { [regexp {^(BUF|INV)} [master_of $iterm] -> kind] } {
@@ -146,11 +147,17 @@ while { [regexp {^(BUF|INV)} [master_of $iterm] -> kind] } {
   set iterm [driver [pin_net [$iterm getInst] A]]
 }
 set irq_gate [$iterm getInst]
-if { $inversions % 2 || ![string match AND* [master_of $iterm]] } {
+if { $inversions % 2 == 0 && [string match AND* [master_of $iterm]] } {
+  set irq_form and
+  set done_in [inverted [pin_net $done QN]]
+  set enable_in [inverted [pin_net $irq_enable QN]]
+} elseif { $inversions % 2 == 1 && [string match OR* [master_of $iterm]] } {
+  set irq_form or
+  set done_in [pin_net $done QN]
+  set enable_in [pin_net $irq_enable QN]
+} else {
   fail "reg_irq's D comes from [master_of $iterm] through $inversions inverters"
 }
-set done_true [inverted [pin_net $done QN]]
-set enable_true [inverted [pin_net $irq_enable QN]]
 set done_pin ""
 set enable_pin ""
 foreach gate_iterm [$irq_gate getITerms] {
@@ -158,16 +165,16 @@ foreach gate_iterm [$irq_gate getITerms] {
   if { ![$gate_iterm isInputSignal] || $net eq "NULL" } {
     continue
   }
-  if { $net eq $done_true } {
+  if { $net eq $done_in } {
     set done_pin [[$gate_iterm getMTerm] getName]
-  } elseif { $net eq $enable_true } {
+  } elseif { $net eq $enable_in } {
     set enable_pin [[$gate_iterm getMTerm] getName]
   }
 }
 if { $done_pin eq "" || $enable_pin eq "" } {
   fail "[$irq_gate getName] does not take done and irq_enable"
 }
-puts "eco: interrupt gate [$irq_gate getName] ([master_of $iterm]), done on $done_pin"
+puts "eco: interrupt gate [$irq_gate getName] ([master_of $iterm], $irq_form form), done on $done_pin"
 
 # INFO read data, bit 8
 # rdata_q[8]'s D is an inverter of the read mux's inverted bit. Bit 4 of INFO
@@ -309,18 +316,35 @@ puts "eco: INFO select [expr { $info_select eq "" ? "none" : [$info_select getNa
 set home spare_register_port_0
 
 # Interrupt: done OR aborted OR not_started
-# Where no inverter already gives aborted, the second NOR of the cluster
-# does, with both inputs on the flop's QN.
-set aborted_true [inverter_output [pin_net $aborted QN]]
-if { $aborted_true eq "" } {
-  set aborted_true [place_gate [spare ${home}_nor2_1] \
-    [list A [pin_net $aborted QN] B [pin_net $aborted QN]] eco_irq_aborted]
+# In the AND form a NOR of done and aborted and a NAND with not_started's QN
+# give the OR. Where no inverter already gives aborted, the second NOR of
+# the cluster does, with both inputs on the flop's QN. In the OR form a NAND
+# of done's and aborted's QN gives their OR, and a NOR of that with
+# not_started gives the complement of the three; the second NOR gives
+# not_started where no inverter does.
+if { $irq_form eq "and" } {
+  set aborted_true [inverter_output [pin_net $aborted QN]]
+  if { $aborted_true eq "" } {
+    set aborted_true [place_gate [spare ${home}_nor2_1] \
+      [list A [pin_net $aborted QN] B [pin_net $aborted QN]] eco_irq_aborted]
+  }
+  set flags_low [place_gate [spare ${home}_nor2_0] \
+    [list A [inverted [pin_net $done QN]] B $aborted_true] eco_irq_done_aborted_n]
+  set flags [place_gate [spare ${home}_nand2_0] \
+    [list A $flags_low B [pin_net $not_started QN]] eco_irq_flags]
+  reconnect $irq_gate $done_pin $flags
+} else {
+  set not_started_true [inverter_output [pin_net $not_started QN]]
+  if { $not_started_true eq "" } {
+    set not_started_true [place_gate [spare ${home}_nor2_1] \
+      [list A [pin_net $not_started QN] B [pin_net $not_started QN]] eco_irq_not_started]
+  }
+  set done_aborted [place_gate [spare ${home}_nand2_0] \
+    [list A [pin_net $done QN] B [pin_net $aborted QN]] eco_irq_done_aborted]
+  set flags_low [place_gate [spare ${home}_nor2_0] \
+    [list A $done_aborted B $not_started_true] eco_irq_flags_n]
+  reconnect $irq_gate $done_pin $flags_low
 }
-set flags_low [place_gate [spare ${home}_nor2_0] \
-  [list A $done_true B $aborted_true] eco_irq_done_aborted_n]
-set flags [place_gate [spare ${home}_nand2_0] \
-  [list A $flags_low B [pin_net $not_started QN]] eco_irq_flags]
-reconnect $irq_gate $done_pin $flags
 
 # Revision 1 in INFO[11:8]: bit 8 also takes the read enable when the word
 # address is zero
