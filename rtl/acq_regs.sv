@@ -119,12 +119,13 @@ module acq_regs #(
     .q   (not_started_sync)
   );
 
-  // After its own reset the port takes no core status until it has seen the
-  // core's reset pin high. At power-up the core's status, and the
-  // synchronizers here that follow it, are unknown until the core's reset
-  // has acted, which may be after the port has left its own reset; with the
-  // pin seen high the core's reset has acted and the synchronizers hold
-  // known values. While it waits, the port sees the core as down.
+  // A port reset that sees the core's reset pin low leaves the port taking
+  // no core status until it has seen the pin high. At power-up the core's
+  // status, and the synchronizers here that follow it, are unknown until the
+  // core's reset has acted, which may be after the port has left its own
+  // reset; with the pin seen high the core's reset has acted and the
+  // synchronizers hold known values. While it waits, the port sees the core
+  // as down. A port reset with the pin high leaves the core's status in use.
   logic core_pin_sync;
   logic core_wait;
   logic core_seen_up;
@@ -137,7 +138,7 @@ module acq_regs #(
 
   always_ff @(posedge reg_clk) begin
     if (rst)
-      core_wait <= 1'b1;
+      core_wait <= ~core_pin_sync;
     else if (core_pin_sync)
       core_wait <= 1'b0;
   end
