@@ -80,6 +80,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # the bound is that budget plus one core period inside the block.
 set_max_delay 3180 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
 
+# The core's reset pin also has a two-flop synchronizer on reg_clk in the
+# register port, so that the port knows when the core's reset has acted. Its
+# arrival counts the pin's budget of 170 ps from clk, so the bound is that
+# budget plus one core period inside the block, as for reg_rst_n. Scan shift
+# restores hold between the clocks in the layout, and this bound leaves
+# repair room for it.
+set_max_delay 850 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
+
 # Core to port: acknowledge, status flags and results held while done is high
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
