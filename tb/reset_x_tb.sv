@@ -92,8 +92,10 @@ module reset_x_tb;
   // Power-up engines, each on its own clocks and resets
   bit core_released_first_complete;
   bit port_released_first_complete;
+  bit port_released_last_complete;
   int core_released_first_failures;
   int port_released_first_failures;
+  int port_released_last_failures;
 
   // The port's first edge comes before the core's reset acts and its second
   // after the core has left reset, so the port never sees the core in reset
@@ -121,6 +123,14 @@ module reset_x_tb;
   ) port_released_first (
     .complete (port_released_first_complete),
     .failures (port_released_first_failures)
+  );
+
+  // Both resets together, reg_rst_n released last, at the rated clocks
+  reset_x_port_last #(
+    .TITLE ("both resets with reg_rst_n released last, at power-up and from idle")
+  ) port_released_last (
+    .complete (port_released_last_complete),
+    .failures (port_released_last_failures)
   );
 
   // Power-up with rst_n released first, before the port's reset has acted,
@@ -166,17 +176,19 @@ module reset_x_tb;
     repeat (8) @(posedge reg_clk);
 
     // Power-up results
-    wait (core_released_first_complete && port_released_first_complete);
+    wait (core_released_first_complete && port_released_first_complete && port_released_last_complete);
     core_released_first.report();
     port_released_first.report();
+    port_released_last.report();
 
     if (unknown == 0 && not_at_reset == 0 && core_released_first_failures == 0 &&
-        port_released_first_failures == 0)
+        port_released_first_failures == 0 && port_released_last_failures == 0)
       $display("reset x: PASS, outputs known from edge %0d of each reset, at reset values with rst_n released first, %0d reads after release",
                RESET_EDGES, reads);
     else
-      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first, %0d failed power-up checks",
-               unknown, not_at_reset, core_released_first_failures + port_released_first_failures);
+      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first, %0d failed power-up checks, %0d failed checks with reg_rst_n released last",
+               unknown, not_at_reset, core_released_first_failures + port_released_first_failures,
+               port_released_last_failures);
     $finish;
   end
 
@@ -397,6 +409,266 @@ module reset_x_power_up #(
                TITLE, unknown_reads, reads + 1, wrong_reads, missing_acks,
                ready_read == 0 ? "never seen" : "seen", start_taken ? "taken" : "not taken",
                unknown_samples, tready_seen ? "seen high" : "never high");
+  endtask
+
+endmodule
+
+// Engine at the rated clocks, brought up and then reset again from idle,
+// each time with both resets asserted together and reg_rst_n released last.
+// STATUS is read back to back from the release of reg_rst_n.
+module reset_x_port_last #(
+  parameter string TITLE = ""
+) (
+  output bit complete,
+  output int failures
+);
+
+  localparam real PORT_PERIOD = 5.0;
+  localparam int  READY_EDGES = 14;
+  localparam int  READ_WINDOW = 40;
+  localparam int  PORT_HOLD   = 4;
+  localparam int  ACK_LIMIT   = 8;
+  localparam int  CHECK_EDGE  = 4;
+
+  localparam logic [7:0]  ADDR_STATUS = 8'h08;
+  localparam logic [31:0] READY       = 32'h10;
+
+  // Power-up, then each reset from idle as rst_n clk edges and the reg_clk
+  // cycles from its release to that of reg_rst_n. A gap of one cycle needs a
+  // long core reset, because reg_rst_n must still span four reg_clk edges.
+  localparam int POWER_UP_CORE_EDGES = 8;
+  localparam int POWER_UP_GAP        = 3;
+  localparam int CASES = 11;
+  localparam int CORE_EDGES [CASES] = '{23, 24, 8, 5, 6, 7, 8, 5, 6, 7, 8};
+  localparam int GAP        [CASES] = '{ 1,  1, 3, 8, 8, 8, 8, 30, 30, 30, 30};
+
+  // Clocks, the port's first rising edge at 1.37 ns
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  always #0.34 clk = ~clk;
+
+  initial begin
+    #1.37 reg_clk = 1'b1;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // Design, the stream always valid and START never written
+  logic        rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic        s_axis_tready;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+
+  acq_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (16'd0),
+    .s_axis_tvalid (1'b1),
+    .s_axis_tready (s_axis_tready),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (1'b0),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (32'd0),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_irq       (reg_irq),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      ()
+  );
+
+  // Edge counts
+  int      core_edges = 0;
+  int      port_edges = 0;
+  int      core_reset_edges = 0;
+  int      port_reset_edges = 0;
+  realtime port_edge_time = 0.0;
+
+  always @(posedge clk) begin
+    core_edges++;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    port_edges++;
+    port_reset_edges = reg_rst_n ? 0 : port_reset_edges + 1;
+    port_edge_time = $realtime;
+  end
+
+  // Results
+  int unknown_reads = 0;
+  int wrong_reads = 0;
+  int missing_acks = 0;
+  int late_ready = 0;
+  int bench_errors = 0;
+  int output_samples = 0;
+  int releases = 0;
+  int reads = 0;
+  int ready_edges [CASES + 1];
+
+  assign failures = unknown_reads + wrong_reads + missing_acks + late_ready + bench_errors +
+                    output_samples;
+
+  // No pass may start, so s_axis_tready stays low and so does reg_irq
+  always @(negedge clk) begin
+    if (core_edges >= CHECK_EDGE && s_axis_tready !== 1'b0) begin
+      if (output_samples < 10)
+        $error("reset x: %s: s_axis_tready is %b after core edge %0d", TITLE, s_axis_tready, core_edges);
+      output_samples++;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_edges >= CHECK_EDGE && reg_irq !== 1'b0) begin
+      if (output_samples < 10)
+        $error("reset x: %s: reg_irq is %b after port edge %0d", TITLE, reg_irq, port_edges);
+      output_samples++;
+    end
+  end
+
+  // STATUS read, raised at a falling edge and held to the rising edge of the
+  // transfer. The acknowledge and the data are taken on the falling edge in
+  // between, away from the netlist's flops switching on the rising one.
+  task automatic read_status(output logic [31:0] status, output realtime transfer_time);
+    automatic int cycles = 0;
+
+    @(negedge reg_clk);
+    reg_req  = 1'b1;
+    reg_addr = ADDR_STATUS;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < ACK_LIMIT);
+    status = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      $error("reset x: %s: no acknowledge to STATUS after port edge %0d", TITLE, port_edges);
+      missing_acks++;
+    end
+    @(posedge reg_clk);
+    transfer_time = $realtime;
+    reads++;
+  endtask
+
+  // Resets released, rst_n first
+  task automatic release_resets(int core_hold, int gap, string label, output realtime release_edge);
+    automatic int core_held;
+
+    repeat (core_hold) @(posedge clk);
+    #0.17;
+    core_held = core_reset_edges;
+    rst_n = 1'b1;
+
+    repeat (gap) @(posedge reg_clk);
+    #0.1;
+    if (core_held != core_hold || port_reset_edges < PORT_HOLD) begin
+      $error("reset x: %s: %s: bench error, rst_n low across %0d clk edges and reg_rst_n across %0d reg_clk edges",
+             TITLE, label, core_held, port_reset_edges);
+      bench_errors++;
+    end
+    release_edge = port_edge_time;
+    reg_rst_n = 1'b1;
+    releases++;
+  endtask
+
+  // Back to back until CORE_READY, then twice more, every read known and
+  // without a flag. Returns the reg_clk edges from the release to the
+  // transfer that first showed CORE_READY.
+  task automatic read_until_ready(realtime release_edge, string label, output int edges);
+    automatic logic [31:0] status;
+    automatic realtime     transfer_time;
+    automatic int          after_ready = 0;
+
+    edges = 0;
+    do begin
+      read_status(status, transfer_time);
+      if (after_ready == 0)
+        edges = int'((transfer_time - release_edge) / PORT_PERIOD);
+      if ($isunknown(status)) begin
+        if (unknown_reads < 10)
+          $error("reset x: %s: %s: STATUS is %h %0d reg_clk edges after the release of reg_rst_n",
+                 TITLE, label, status, int'((transfer_time - release_edge) / PORT_PERIOD));
+        unknown_reads++;
+      end else if (status != READY && (status != 32'd0 || after_ready > 0)) begin
+        if (wrong_reads < 10)
+          $error("reset x: %s: %s: STATUS is %h %0d reg_clk edges after the release of reg_rst_n, a flag set or CORE_READY lost",
+                 TITLE, label, status, int'((transfer_time - release_edge) / PORT_PERIOD));
+        wrong_reads++;
+      end
+      if (status[4] === 1'b1 || after_ready > 0)
+        after_ready++;
+    end while (after_ready < 3 && edges < READ_WINDOW);
+    @(negedge reg_clk) reg_req = 1'b0;
+
+    if (after_ready == 0) begin
+      $error("reset x: %s: %s: CORE_READY not seen in %0d reg_clk edges after the release of reg_rst_n",
+             TITLE, label, edges);
+      late_ready++;
+    end else if (edges > READY_EDGES) begin
+      $error("reset x: %s: %s: CORE_READY read 1 %0d reg_clk edges after the release of reg_rst_n, limit %0d",
+             TITLE, label, edges, READY_EDGES);
+      late_ready++;
+    end
+  endtask
+
+  initial begin
+    automatic realtime release_edge;
+    automatic string   label;
+
+    // Power-up
+    label = $sformatf("power-up, rst_n %0d clk edges, reg_rst_n %0d reg_clk cycles later",
+                      POWER_UP_CORE_EDGES, POWER_UP_GAP);
+    release_resets(POWER_UP_CORE_EDGES, POWER_UP_GAP, label, release_edge);
+    read_until_ready(release_edge, label, ready_edges[0]);
+
+    // From idle
+    for (int i = 0; i < CASES; i++) begin
+      label = $sformatf("from idle, rst_n %0d clk edges, reg_rst_n %0d reg_clk cycles later",
+                        CORE_EDGES[i], GAP[i]);
+      repeat (3) @(posedge reg_clk);
+      #0.1;
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      release_resets(CORE_EDGES[i], GAP[i], label, release_edge);
+      read_until_ready(release_edge, label, ready_edges[i + 1]);
+    end
+
+    complete = 1'b1;
+  end
+
+  // Worst count over the cases with a given gap
+  function automatic int worst_for_gap(int gap);
+    automatic int worst = 0;
+    for (int i = 0; i < CASES; i++)
+      if (GAP[i] == gap && ready_edges[i + 1] > worst)
+        worst = ready_edges[i + 1];
+    return worst;
+  endfunction
+
+  task automatic report();
+    automatic int    worst = 0;
+    automatic string by_gap = "";
+
+    foreach (ready_edges[i])
+      if (ready_edges[i] > worst)
+        worst = ready_edges[i];
+    for (int i = 0; i < CASES; i++)
+      if (i == 0 || GAP[i] != GAP[i - 1])
+        by_gap = {by_gap, $sformatf(", %0d after gap %0d", worst_for_gap(GAP[i]), GAP[i])};
+
+    if (failures == 0)
+      $display("reset x: %s: PASS, %0d releases, CORE_READY read 1 at most %0d reg_clk edges after reg_rst_n, limit %0d (%0d at power-up%s), %0d STATUS reads",
+               TITLE, releases, worst, READY_EDGES, ready_edges[0], by_gap, reads);
+    else
+      $display("reset x: %s: FAIL, %0d of %0d STATUS reads with X or Z, %0d with a flag set, %0d without acknowledge, %0d of %0d releases with CORE_READY late or missing, %0d samples of s_axis_tready or reg_irq not low, %0d bench errors, worst %0d reg_clk edges",
+               TITLE, unknown_reads, reads, wrong_reads, missing_acks, late_ready, releases,
+               output_samples, bench_errors, worst);
   endtask
 
 endmodule
