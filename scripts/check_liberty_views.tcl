@@ -76,7 +76,7 @@ proc ports_of { patterns } {
   }
   return $ports
 }
-set inputs [ports_of {s_axis_tdata[*] s_axis_tvalid reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set inputs [ports_of {s_axis_tdata[*] s_axis_tvalid rst_n reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set outputs [ports_of {s_axis_tready reg_ack reg_rdata[*] reg_irq}]
 
 set out [open $::env(CHECK_OUT) w]
@@ -86,8 +86,8 @@ puts $out "corner $::env(CHECK_CORNER)"
 # Setup and hold at the inputs
 # Setup is the data delay less the capture clock's delay plus the flop's
 # setup time; hold is the clock's delay less the data delay plus the hold
-# time. An end under set_max_delay -ignore_clock_latency (reg_rst_n into the
-# core's synchronizer of the port reset) gives a "maxdelay" figure: the data
+# time. An end under set_max_delay -ignore_clock_latency (a reset pin into the
+# other domain's synchronizer) gives a "maxdelay" figure: the data
 # delay plus the setup time, with no clock delay taken out.
 foreach port $inputs {
   set found 0

@@ -21,8 +21,8 @@ write_timing_model -library_name acq_engine_$suffix $views/acq_engine_$suffix.li
 # Inputs bounded by set_max_delay -ignore_clock_latency
 # The writer takes the capture clock's tree delay out of every setup arc, as
 # a check between registers needs. An input whose paths to a clock end under
-# a bound that ignores clock latency (reg_rst_n into the core's synchronizer
-# of the port reset) must keep that delay in its arcs to that clock, or the
+# a bound that ignores clock latency (a reset pin into the other domain's
+# synchronizer) must keep that delay in its arcs to that clock, or the
 # model leaves more of the bound than the design does. The tree delay to the
 # path's end register at this corner goes back into each value of those
 # setup tables, for a rising and a falling input apart.

@@ -52,7 +52,7 @@ reason = "the state register holds only its six named states from reset on, and 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "reset pins, synchronized to their clock by two flops for assertion and release; reg_rst_n also by two flops on clk in the sequencer, so that the core sees a port reset before the port has acted on it"
+reason = "reset pins, synchronized to their clock by two flops for assertion and release; reg_rst_n also by two flops on clk in the sequencer, so that the core sees a port reset before the port has acted on it, and rst_n by two flops on reg_clk in the register port, so that the port takes no core status before the core's reset has acted"
 
 [[crossing]]
 scheme = "other"
