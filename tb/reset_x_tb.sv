@@ -93,9 +93,11 @@ module reset_x_tb;
   bit core_released_first_complete;
   bit port_released_first_complete;
   bit port_released_last_complete;
+  bit port_alone_complete;
   int core_released_first_failures;
   int port_released_first_failures;
   int port_released_last_failures;
+  int port_alone_failures;
 
   // The port's first edge comes before the core's reset acts and its second
   // after the core has left reset, so the port never sees the core in reset
@@ -131,6 +133,14 @@ module reset_x_tb;
   ) port_released_last (
     .complete (port_released_last_complete),
     .failures (port_released_last_failures)
+  );
+
+  // Port resets alone in mid-pass, at the rated clocks
+  reset_x_port_alone #(
+    .TITLE ("reg_rst_n alone in mid-pass, STATUS read back to back from each release")
+  ) port_alone (
+    .complete (port_alone_complete),
+    .failures (port_alone_failures)
   );
 
   // Power-up with rst_n released first, before the port's reset has acted,
@@ -176,19 +186,22 @@ module reset_x_tb;
     repeat (8) @(posedge reg_clk);
 
     // Power-up results
-    wait (core_released_first_complete && port_released_first_complete && port_released_last_complete);
+    wait (core_released_first_complete && port_released_first_complete && port_released_last_complete &&
+          port_alone_complete);
     core_released_first.report();
     port_released_first.report();
     port_released_last.report();
+    port_alone.report();
 
     if (unknown == 0 && not_at_reset == 0 && core_released_first_failures == 0 &&
-        port_released_first_failures == 0 && port_released_last_failures == 0)
+        port_released_first_failures == 0 && port_released_last_failures == 0 &&
+        port_alone_failures == 0)
       $display("reset x: PASS, outputs known from edge %0d of each reset, at reset values with rst_n released first, %0d reads after release",
                RESET_EDGES, reads);
     else
-      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first, %0d failed power-up checks, %0d failed checks with reg_rst_n released last",
+      $display("reset x: FAIL, %0d samples with X or Z, %0d not at reset values with rst_n released first, %0d failed power-up checks, %0d failed checks with reg_rst_n released last, %0d failed checks with reg_rst_n alone in mid-pass",
                unknown, not_at_reset, core_released_first_failures + port_released_first_failures,
-               port_released_last_failures);
+               port_released_last_failures, port_alone_failures);
     $finish;
   end
 
@@ -669,6 +682,305 @@ module reset_x_port_last #(
       $display("reset x: %s: FAIL, %0d of %0d STATUS reads with X or Z, %0d with a flag set, %0d without acknowledge, %0d of %0d releases with CORE_READY late or missing, %0d samples of s_axis_tready or reg_irq not low, %0d bench errors, worst %0d reg_clk edges",
                TITLE, unknown_reads, reads, wrong_reads, missing_acks, late_ready, releases,
                output_samples, bench_errors, worst);
+  endtask
+
+endmodule
+
+// Engine at the rated clocks in mid-pass, its port reset alone again and
+// again with rst_n high. The request is held high through each port reset,
+// so STATUS is read from the first acknowledge that the port can give.
+module reset_x_port_alone #(
+  parameter string TITLE = ""
+) (
+  output bit complete,
+  output int failures
+);
+
+  localparam int CHECK_EDGE   = 4;
+  localparam int ACK_LIMIT    = 8;
+  localparam int READY_LIMIT  = 16;
+  localparam int FILL_LIMIT   = 400;
+  localparam int READS        = 10;
+  localparam int READ_WINDOW  = 40;
+
+  localparam logic [7:0]  ADDR_CONTROL = 8'h04;
+  localparam logic [7:0]  ADDR_STATUS  = 8'h08;
+  localparam logic [31:0] START        = 32'h01;
+  localparam logic [31:0] READY        = 32'h10;
+  localparam logic [31:0] RUNNING      = 32'h11;
+
+  // Power-up, then each port reset as the reg_clk edges that see reg_rst_n
+  // low and the delay of both its edges after a clk edge
+  localparam int  POWER_UP_CORE_EDGES = 8;
+  localparam int  POWER_UP_PORT_EDGES = 5;
+  localparam int  LENGTHS = 3;
+  localparam int  PHASES  = 3;
+  localparam int  LOW_EDGES [LENGTHS] = '{4, 5, 6};
+  localparam real PHASE     [PHASES]  = '{0.1, 0.3, 0.5};
+
+  // Clocks, the port's first rising edge at 1.37 ns
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  always #0.34 clk = ~clk;
+
+  initial begin
+    #1.37 reg_clk = 1'b1;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // Design, the stream always valid
+  logic        rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        s_axis_tready;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+
+  acq_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (16'd0),
+    .s_axis_tvalid (1'b1),
+    .s_axis_tready (s_axis_tready),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_irq       (reg_irq),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      ()
+  );
+
+  // Edge counts
+  int core_edges = 0;
+  int port_edges = 0;
+  int port_reset_edges = 0;
+
+  always @(posedge clk) core_edges++;
+
+  always @(posedge reg_clk) begin
+    port_edges++;
+    port_reset_edges = reg_rst_n ? 0 : port_reset_edges + 1;
+  end
+
+  // Results
+  int    bring_up_errors = 0;
+  bit    started = 1'b0;
+  bit    tready_seen = 1'b0;
+  int    fill_edges = 0;
+  int    unknown_samples = 0;
+  int    unknown_reads = 0;
+  int    wrong_reads = 0;
+  int    short_releases = 0;
+  int    bench_errors = 0;
+  int    releases = 0;
+  int    reads = 0;
+  int    first_ack_least = 0;
+  int    first_ack_most = 0;
+  string label = "";
+
+  assign failures = bring_up_errors + unknown_samples + unknown_reads + wrong_reads +
+                    short_releases + bench_errors;
+
+  // Outputs known from the edge at which each reset has acted
+  always @(negedge clk) begin
+    if (core_edges >= CHECK_EDGE && $isunknown(s_axis_tready)) begin
+      if (unknown_samples < 10)
+        $error("reset x: %s: s_axis_tready is %b after core edge %0d", TITLE, s_axis_tready, core_edges);
+      unknown_samples++;
+    end else if (started && s_axis_tready) begin
+      tready_seen = 1'b1;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_edges >= CHECK_EDGE && $isunknown(reg_irq)) begin
+      if (unknown_samples < 10)
+        $error("reset x: %s: reg_irq is %b after port edge %0d", TITLE, reg_irq, port_edges);
+      unknown_samples++;
+    end
+  end
+
+  // Register transfer, raised at a falling edge and held to the rising edge
+  // of the transfer, the acknowledge and the data taken on the falling edge
+  // in between
+  task automatic transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data);
+    automatic int cycles = 0;
+
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < ACK_LIMIT);
+    read_data = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      $error("reset x: %s: no acknowledge to address %h after port edge %0d", TITLE, address, port_edges);
+      bring_up_errors++;
+    end
+    @(posedge reg_clk);
+    #0.1;
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
+  endtask
+
+  // STATUS with the request held, every acknowledge checked
+  bit reading = 1'b0;
+  int release_edge = 0;
+  int reads_since_release = 0;
+
+  always @(negedge reg_clk) begin
+    if (reading && reg_ack !== 1'b0) begin
+      if (reg_ack === 1'b1) begin
+        reads++;
+        reads_since_release++;
+        if (releases > 0 && reads_since_release == 1) begin
+          if (releases == 1 || port_edges - release_edge < first_ack_least)
+            first_ack_least = port_edges - release_edge;
+          if (port_edges - release_edge > first_ack_most)
+            first_ack_most = port_edges - release_edge;
+        end
+      end
+
+      if (reg_ack !== 1'b1 || $isunknown(reg_rdata)) begin
+        if (unknown_reads < 10)
+          $error("reset x: %s: %s: reg_ack %b, STATUS %h, %0d reg_clk edges after the release",
+                 TITLE, label, reg_ack, reg_rdata, port_edges - release_edge);
+        unknown_reads++;
+      end else if (reg_rdata != RUNNING) begin
+        if (wrong_reads < 10)
+          $error("reset x: %s: %s: STATUS read %0d after the release is %h, %0d reg_clk edges after it",
+                 TITLE, label, reads_since_release, reg_rdata, port_edges - release_edge);
+        wrong_reads++;
+      end
+    end
+  end
+
+  initial begin
+    automatic logic [31:0] status;
+    automatic int          ready_reads = 0;
+    automatic int          cycles;
+
+    // Power-up, rst_n released first
+    fork
+      begin
+        repeat (POWER_UP_CORE_EDGES) @(posedge clk);
+        #0.17 rst_n = 1'b1;
+      end
+      begin
+        repeat (POWER_UP_PORT_EDGES) @(posedge reg_clk);
+        #0.1 reg_rst_n = 1'b1;
+      end
+    join
+
+    // STATUS until the core is ready
+    do begin
+      transfer(1'b0, ADDR_STATUS, 32'd0, status);
+      ready_reads++;
+      if ($isunknown(status) || (status != 32'd0 && status != READY)) begin
+        $error("reset x: %s: STATUS read %0d is %h before START", TITLE, ready_reads, status);
+        bring_up_errors++;
+      end
+    end while (status !== READY && ready_reads < READY_LIMIT);
+    if (status !== READY) begin
+      $error("reset x: %s: CORE_READY not seen in %0d STATUS reads", TITLE, ready_reads);
+      bring_up_errors++;
+    end
+
+    // START
+    started = 1'b1;
+    transfer(1'b1, ADDR_CONTROL, START, status);
+    transfer(1'b0, ADDR_STATUS, 32'd0, status);
+    if (status !== RUNNING) begin
+      $error("reset x: %s: STATUS is %h after START", TITLE, status);
+      bring_up_errors++;
+    end
+
+    // Tap chain filled
+    while (!tready_seen && fill_edges < FILL_LIMIT) begin
+      @(posedge clk);
+      fill_edges++;
+    end
+    if (!tready_seen) begin
+      $error("reset x: %s: s_axis_tready not high in %0d core edges after START", TITLE, fill_edges);
+      bring_up_errors++;
+    end
+
+    // Request held from here to the end
+    label = "before the first port reset";
+    @(negedge reg_clk);
+    reg_req  = 1'b1;
+    reg_addr = ADDR_STATUS;
+    reading  = 1'b1;
+
+    // Port resets
+    foreach (LOW_EDGES[i]) begin
+      foreach (PHASE[j]) begin
+        @(posedge reg_clk);
+        @(posedge clk);
+        #(PHASE[j]) reg_rst_n = 1'b0;
+        label = $sformatf("reg_rst_n low %0d reg_clk edges, %.2f ns after clk", LOW_EDGES[i], PHASE[j]);
+
+        repeat (LOW_EDGES[i]) @(posedge reg_clk);
+        @(posedge clk);
+        #(PHASE[j]);
+        if (port_reset_edges != LOW_EDGES[i] || rst_n !== 1'b1) begin
+          $error("reset x: %s: %s: bench error, reg_rst_n low across %0d reg_clk edges, rst_n %b",
+                 TITLE, label, port_reset_edges, rst_n);
+          bench_errors++;
+        end
+        reg_rst_n = 1'b1;
+        release_edge = port_edges;
+        reads_since_release = 0;
+        releases++;
+
+        cycles = 0;
+        while (reads_since_release < READS && cycles < READ_WINDOW) begin
+          @(negedge reg_clk);
+          cycles++;
+        end
+        if (reads_since_release < READS) begin
+          $error("reset x: %s: %s: %0d STATUS reads in %0d reg_clk cycles after the release",
+                 TITLE, label, reads_since_release, cycles);
+          short_releases++;
+        end
+      end
+    end
+
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reading = 1'b0;
+    complete = 1'b1;
+  end
+
+  task automatic report();
+    automatic string first_ack = first_ack_least == first_ack_most ?
+                                 $sformatf("%0d", first_ack_least) :
+                                 $sformatf("%0d to %0d", first_ack_least, first_ack_most);
+
+    if (failures == 0)
+      $display("reset x: %s: PASS, %0d port resets of %0d to %0d reg_clk edges, %0d STATUS reads all %h, at least %0d after each release, the first %s reg_clk edges after it",
+               TITLE, releases, LOW_EDGES[0], LOW_EDGES[LENGTHS - 1], reads, RUNNING, READS,
+               first_ack);
+    else
+      $display("reset x: %s: FAIL, %0d of %0d STATUS reads with X or Z, %0d not %h, %0d of %0d port resets with fewer than %0d reads after them, %0d samples of s_axis_tready or reg_irq with X or Z, %0d bring-up failures, %0d bench errors",
+               TITLE, unknown_reads, reads, wrong_reads, RUNNING, short_releases, releases, READS,
+               unknown_samples, bring_up_errors, bench_errors);
   endtask
 
 endmodule
