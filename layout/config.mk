@@ -110,6 +110,12 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/acq_engine.func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# In 1.0.2 the global route left one gcell edge of M6 beside the 128x64
+# delay line, where the register port's nets cross to its pins, with 8 nets
+# on the 7 tracks that a derate of 10 % (or anything down to 2 %) leaves of
+# its 8, and the detailed router routed them without a marker. 1.x gives M6
+# its whole capacity.
+export M6_ADJUSTMENT        ?= 0
 export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/route_setup.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(LAYOUT_DIR)/route_detail.tcl
 

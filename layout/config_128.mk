@@ -5,6 +5,10 @@ include $(dir $(DESIGN_CONFIG))config.mk
 
 export NUM_CORRELATORS = 128
 
+# Routing
+# 2.x keeps the 10 % of M6 that the route setup gives.
+export M6_ADJUSTMENT = 0.10
+
 # Floorplan
 # The 112-correlator layout's L at a new size: a 335.34 x 223.56 um box
 # (1.5:1) less the capture memory's notch of 134.136 x 100.71 um at the
