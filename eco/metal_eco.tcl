@@ -204,8 +204,10 @@ foreach bit { 2 3 4 5 6 7 } {
 
 # INFO select
 # The read mux already decodes word address zero. We find that net by its
-# function: every net up to five gates behind the address ports is
+# function: every net up to eight gates behind the address ports is
 # evaluated from the cells' Liberty functions for all 64 word addresses.
+# Repair strings buffers and inverters along the port nets, so the decode
+# can lie several gates deep.
 foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
 }
@@ -264,7 +266,7 @@ proc net_value { net word depth } {
 
 set candidates {}
 set front [array names address]
-for { set level 0 } { $level < 5 } { incr level } {
+for { set level 0 } { $level < 8 } { incr level } {
   set next {}
   foreach name $front {
     foreach load [[$block findNet $name] getITerms] {
@@ -293,7 +295,7 @@ foreach name $candidates {
   set net [$block findNet $name]
   set table {}
   for { set word 0 } { $word < 64 } { incr word } {
-    set value [net_value $net $word 7]
+    set value [net_value $net $word 10]
     if { $value eq "" } {
       break
     }
