@@ -360,9 +360,15 @@ active low and asynchronous at the pins. Each is synchronized to its own
 clock by two flops, for assertion and for release, and both clocks must run
 while a reset is held, for at least four cycles of that reset's clock.
 ``reg_rst_n`` also has a synchronizer on ``clk`` in the sequencer, so that
-the core sees a port reset at once. Its path to ``clk`` is cut in the
-constraints, and the chip needs no timing for it. The details are in the
-specification, section Clocks, resets and modes.
+the core sees a port reset at once. The constraints bound that path to the
+port's budget plus one core period (3,180 ps, and 3,125 ps for the 1.6 GHz
+grade), and the timing models carry it as setup arcs of ``reg_rst_n`` to
+``clk`` (section `Hand-off views`_). ``rst_n`` in turn has a synchronizer on
+``reg_clk`` in the register port, so that the port knows when the core's
+reset has acted. Its path is bound the same way, to the pin's budget plus
+one core period (850 ps, and 781.25 ps for the grade), and the timing models
+carry it as setup arcs of ``rst_n`` to ``reg_clk``. The details are in the
+specification, sections Clocks, resets and modes, and Crossings.
 
 The two resets may be used apart or together, in any order and of any
 length from four cycles. ``rst_n`` alone ends a running pass. The
@@ -566,7 +572,7 @@ Hand-off views
 ``make views`` writes the views of revision 1.1 into
 ``build/acq_engine/views/1.1/``, and ``make views RELEASE=1.0`` those of
 release 1.0 into ``views/1.0/``; from the present tree these are releases
-1.1.1 and 1.0.1 (``PART=128`` and ``PART=1600`` write 2.0.1's and 3.0.1's
+1.1.2 and 1.0.2 (``PART=128`` and ``PART=1600`` write 2.0.2's and 3.0.2's
 into the part's ``views/2.0/`` and ``views/3.0/``). ``make view-checks`` (with the same
 ``RELEASE``) loads the abstract, the constraints and the timing models
 again. The file names are the same for both releases.
@@ -628,17 +634,18 @@ agree within 1 ps on the same paths. The chip therefore sees the stream
 input's setup about 21 ps worse than it is. The check's report lists every
 such arc.
 
-From release 1.0.1 on, ``reg_rst_n`` also has setup arcs to ``clk``, for
-the sequencer's synchronizer of the port reset. The constraints bound that
-path with ``set_max_delay -ignore_clock_latency``, and under such a bound
-the core clock's tree delay to the synchronizer is not taken out of the
+The reset pins also have setup arcs into the other clock's domain:
+``reg_rst_n`` to ``clk``, for the sequencer's synchronizer of the port
+reset, and ``rst_n`` to ``reg_clk``, for the register port's synchronizer
+of the core reset (section `Resets`_). The constraints bound both paths
+with ``set_max_delay -ignore_clock_latency``, and under such a bound the
+capture clock's tree delay to the synchronizer is not taken out of the
 path. The model writer takes it out of every setup arc, as a check between
-registers needs, so the view session adds it back into these two tables
-(227.05 ps at SS and 141.76 ps at FF in 1.1.1's views, run 17) and prints
-what it added. The check compares them in rows of kind ``maxdelay``: the
-data delay from the pin plus the setup time, with no clock delay taken out.
-Models written without that step left the chip 227 ps more of the bound
-than the design has at SS (run 17, 1.0.1's first views).
+registers needs, so the view session adds it back into these tables and
+prints what it added. The check compares them in rows of kind
+``maxdelay``: the data delay from the pin plus the setup time, with no
+clock delay taken out. Models written without that step left the chip
+227 ps more of the ``reg_rst_n`` bound than the design has at SS (run 17).
 
 Not checked, or estimated
 =========================
@@ -741,24 +748,23 @@ and hold slacks of +16.3 ps at SS and +7.7 ps at FF. The timing models of
 Hand-off views). The worst is the setup of ``s_axis_tvalid`` at SS, 38.1 ps
 above the routed design's, and ``reg_req`` is 4.3 ps pessimistic.
 
-Releases 1.0.1 to 3.0.1
+Releases 1.0.2 to 3.0.2
 =======================
 
-Releases 1.0.1, 1.1.1, 2.0.1 and 3.0.1 are 1.0, 1.1, 2.0 and 3.0 with the
+Releases 1.0.2, 1.1.2, 2.0.2 and 3.0.2 are 1.0, 1.1, 2.0 and 3.0 with the
 reset crossings between the register port and the core mended
-(specification, section Crossings). Each was laid out again from its RTL,
-and 1.1.1 is again a metal-only ECO of 1.0.1. For the chip they keep their
-release's outline, pins, pin order, port budgets, grid and bumps, and every
-pin stands where the release's routed layout has it. INFO reads as in the
-release, and firmware that follows the interface specification needs no
-change.
+(specification, section Crossings). They replace 1.0.1 to 3.0.1, whose link
+could stay unknown after a power-up in a four-state simulation. Each was
+laid out again from its RTL, and 1.1.2 is again a metal-only ECO of 1.0.2.
+For the chip they keep their release's outline, pins, pin order, port
+budgets, grid and bumps, and every pin stands where the release's routed
+layout has it. INFO reads as in the release, and firmware that follows the
+interface specification needs no change.
 
-Two things change at the block's edge. ``reg_rst_n`` now also feeds a
-two-flop synchronizer on ``clk`` in the sequencer, and the constraints bound
-that path to the port's 2,500 ps budget plus one core period. After a core
-reset, CORE_READY reads 1 again at most 11 ``reg_clk`` cycles and 9 ``clk``
-cycles after ``rst_n`` is released (interface specification, section
-Register map). The timing models of these releases carry setup arcs of
-``reg_rst_n`` to ``clk`` that keep the core clock's tree delay (section
-Hand-off views). The views of all four were written and read back in
-run 17, where their figures are.
+Two things change at the block's edge. Each reset pin also feeds a
+two-flop synchronizer in the other clock's domain, with the bounds and
+timing arcs given under `Resets`_. CORE_READY reads 1 again within the
+bound of the interface specification (section Register map), counted from
+the release of ``rst_n``, or of ``reg_rst_n`` where both resets are used and
+it is released later. The views of all four were written and read back in
+run 18, where their figures are.

@@ -283,7 +283,7 @@ The flags that raise ``reg_irq`` are given under `Interrupt`_.
    * - NOT_STARTED
      - an accepted start was dropped, because a core reset arrived before the core's acknowledge reached the port, or a port reset arrived before the core's check
    * - CORE_READY
-     - the core is out of reset and has seen the port's echo of it; after a core reset it reads 1 again at most 11 ``reg_clk`` cycles plus 9 ``clk`` cycles after ``rst_n`` is released, which is 13 ``reg_clk`` cycles at the rated clocks
+     - the core is out of reset and has seen the port's echo of it; after a core reset it reads 1 again at most 11 ``reg_clk`` cycles plus 9 ``clk`` cycles after ``rst_n`` is released, which is 13 ``reg_clk`` cycles at the rated clocks; when both resets are used and ``reg_rst_n`` is released later, the bound counts from the release of ``reg_rst_n``
    * - ABORTED
      - a core reset ended a running pass
 

@@ -557,13 +557,18 @@ Crossings
    * - ``reg_rst_n`` and the port's synchronized reset
      - port to core
      - two-flop synchronizers in the sequencer
+   * - ``rst_n``
+     - pin to the port
+     - two-flop synchronizer in the register port
 
 The core copies the configuration on the cycle after its synchronized
 request rises, then waits four cycles and samples the request again. If the
 request has fallen, or the core has seen a port reset in those cycles, it
 drops the request and reports the pass as not started. Every crossing path
-is bounded to one core period (680 ps) in the constraints, so that the
-check's four cycles cover the routing delay.
+between the two clocks is bounded to one core period (680 ps) in the
+constraints, so that the check's four cycles cover the routing delay. A
+reset pin's path into the other clock's synchronizer is bounded to the pin's
+budget plus one core period.
 
 A reset of either side may be shorter than a cycle of the other clock, so
 neither side learns of it from a level that the reset alone drives. After a
@@ -575,7 +580,12 @@ ready once the echo has come back high. The port accepts a START only while
 it sees both high, so a request that the core takes after a reset was always
 raised after the port had seen that reset. A second core reset before the
 echo has returned merges with the first. The echo has no reset, so a port
-reset leaves the handshake alone.
+reset leaves the handshake alone. For the same reason the echo is unknown
+at power-up until the port has clocked a known core up through its
+synchronizer, which with ``rst_n`` released first may come after the core
+has left its reset. The core therefore raises core up only while it sees
+the port out of reset. By then the port has been clocked through its own
+reset, and the echo is known.
 
 The core sees the port's reset through its own synchronizers, one on
 ``reg_rst_n`` and one on the port's synchronized reset. The pin covers the
@@ -589,6 +599,14 @@ then drops it. The core clears its not-started level while it sees a port
 reset and raises it only after the port is out of reset, and the port keeps
 no reset on the register that finds the level's rise. The port therefore
 counts each dropped start once, including one that its own reset caused.
+
+The port in turn synchronizes ``rst_n`` on ``reg_clk``. At power-up with
+``reg_rst_n`` released first and a slow core clock, the port can leave its
+reset before the core's reset has acted, while the core's status and the
+port's synchronizers of it are still unknown. After its own reset the port
+therefore treats the core as down, and counts no done or not-started rise,
+until it has seen ``rst_n`` high. The core's reset has then acted, and
+the synchronizers hold known values.
 
 Floorplan
 =========
