@@ -104,17 +104,19 @@ $(eval $(call LIBERTY_SESSION,$(LIBERTY_CHECK),fast,model,$(VIEWS)/acq_engine_ff
 check-liberty-views: $(LIBERTY_RESULTS)
 	python3 scripts/check_liberty_views.py $^ | tee $(LIBERTY_CHECK)/report.txt; exit $${PIPESTATUS[0]}
 
-# The same check on an SS model whose setups of reg_rst_n, for a rising
+# The same check on an SS model whose setups of the reset pins, for a rising
 # input, are 5 ps smaller at every point of their tables, so the model is
-# optimistic: the one to reg_clk (a setup check) and the one to clk (under
-# the crossing's bound).
-LIBERTY_FAULT_TABLE = perl -0pe 's{(pin\("reg_rst_n"\) \{.*?related_pin : "$(1)";\s*timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?[\d.]+/$$& - 5/ger)}se'
+# optimistic: reg_rst_n's to reg_clk (a setup check) and to clk (under the
+# crossing's bound), and rst_n's to reg_clk (under the crossing's bound).
+LIBERTY_FAULT_TABLE = perl -0pe 's{(pin\("$(1)"\) \{.*?related_pin : "$(2)";\s*timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?[\d.]+/$$& - 5/ger)}se'
 $(LIBERTY_FAULT)/acq_engine_ss.lib: $(VIEWS)/acq_engine_ss.lib
 	@mkdir -p $(@D)
-	$(call LIBERTY_FAULT_TABLE,reg_clk) $< > $@.reg_clk
+	$(call LIBERTY_FAULT_TABLE,reg_rst_n,reg_clk) $< > $@.reg_clk
 	! cmp -s $< $@.reg_clk
-	$(call LIBERTY_FAULT_TABLE,clk) $@.reg_clk > $@
-	! cmp -s $@.reg_clk $@
+	$(call LIBERTY_FAULT_TABLE,reg_rst_n,clk) $@.reg_clk > $@.clk
+	! cmp -s $@.reg_clk $@.clk
+	$(call LIBERTY_FAULT_TABLE,rst_n,reg_clk) $@.clk > $@
+	! cmp -s $@.clk $@
 
 $(eval $(call LIBERTY_SESSION,$(LIBERTY_FAULT),slow,model,$(LIBERTY_FAULT)/acq_engine_ss.lib))
 
@@ -124,3 +126,4 @@ check-liberty-views-fault: $(filter-out $(LIBERTY_CHECK)/slow.model.figures,$(LI
 	grep FAIL $(LIBERTY_FAULT)/report.txt
 	grep -q -E '^slow +reg_rst_n +setup .*FAIL' $(LIBERTY_FAULT)/report.txt
 	grep -q -E '^slow +reg_rst_n +maxdelay .*FAIL' $(LIBERTY_FAULT)/report.txt
+	grep -q -E '^slow +rst_n +maxdelay .*FAIL' $(LIBERTY_FAULT)/report.txt
