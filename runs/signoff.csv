@@ -14,19 +14,19 @@ acq_engine,synth_cells,83570
 acq_engine,timed_endpoints,80873
 acq_engine,wire_length_um,444195
 acq_engine-eco,bench_pass_overhead_cycles,29076
-acq_engine-eco,cell_area_um2,13713
+acq_engine-eco,cell_area_um2,13718.9
 acq_engine-eco,core_area_um2,65396
 acq_engine-eco,die_area_um2,66528.5
-acq_engine-eco,excepted_endpoints,627
-acq_engine-eco,exceptions,8
-acq_engine-eco,hold_slack_ns,0.007947
-acq_engine-eco,max_delays_ns,3.86
+acq_engine-eco,excepted_endpoints,630
+acq_engine-eco,exceptions,9
+acq_engine-eco,hold_slack_ns,0.008967
+acq_engine-eco,max_delays_ns,4.71
 acq_engine-eco,period_ns,0.68
-acq_engine-eco,power_mw,67.2372
-acq_engine-eco,setup_slack_ns,0.022495
-acq_engine-eco,synth_cells,83791
-acq_engine-eco,timed_endpoints,80858
-acq_engine-eco,wire_length_um,440667
+acq_engine-eco,power_mw,65.8532
+acq_engine-eco,setup_slack_ns,0.014981
+acq_engine-eco,synth_cells,83563
+acq_engine-eco,timed_endpoints,80873
+acq_engine-eco,wire_length_um,444412
 acq_engine_128,bench_pass_overhead_cycles,33172
 acq_engine_128,cell_area_um2,15189.8
 acq_engine_128,core_area_um2,73766.1
