@@ -691,10 +691,10 @@ figures. The pins and their positions, the outline and the notch, the
 abstract, the clocks, the constraints and the port budgets, the supply grid
 and the bump feed points are those of 1.0. No cell is added or moved, the
 new gates are four spare cells of the register port's cluster in 1.1 and
-seven in 1.1.1, whose read path also takes the cluster's spare buffer
+six in 1.1.2, whose read path also takes the cluster's spare buffer
 (floorplan document, section Spare cells), and the router routes again the nets
-whose pins change. In 1.1.1 it also moved the wires of 8 signal nets
-beside them, with their connections unchanged (run 17). No clock net is
+whose pins change. In 1.1.2 it also moved the wires of 2 signal nets
+beside them, with their connections unchanged (run 18). No clock net is
 among them.
 
 In run 09 the ECO left every figure of these notes as it was in run 08,

@@ -221,3 +221,13 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 38,462 (3.0.1)
      - SIGNOFF PASS for all four, ``--record`` (29 checks, 30 for 1.1.1) and ``--release`` (30, 31 for 1.1.1); views of all four pass, the models' ``reg_rst_n`` arcs to ``clk`` mended; SLVT rise traced to placement; CI 30 of 30
+   * - `18 <18-power-up.rst>`_
+     - 3b443a1
+     - power-up of the link mended in four states: all four configurations laid out again on their release's pins, sign-off of each
+     - +13.3 (2.0.2)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 38,272 (3.0.2)
+     - SIGNOFF PASS for 1.1.2 (30 checks), 2.0.2 and 3.0.2 (29 checks each), ``--record``; 1.0.2 passed 28 and failed gatesim on 2 items through a race in the locked bench, now in ``tb/pending``; no ``--release`` run finished; views of all four pass, ``rst_n``'s arcs compared; CI 30 of 30

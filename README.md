@@ -8,11 +8,11 @@ phase model, and searches a 256-point fine-Doppler FFT (3.9 Hz bins) for the str
 cell. It is one flat block, `acq_engine`, on ASAP7 at 1.47 GHz, with 16 SRAM macros on
 an L-shaped floorplan around the capture memory. Release 2.0 is the same function at 128
 correlators, with 18 SRAM macros on a larger L, and release 3.0 is 2.0's 1.6 GHz grade
-(625 ps) on 2.0's outline and pins. Releases 1.0.1 to 3.0.1 are the four with the
+(625 ps) on 2.0's outline and pins. Releases 1.0.2 to 3.0.2 are the four with the
 reset crossings between the register port and the core mended, each on its release's
-outline and pins.
+outline and pins; they replace 1.0.1 to 3.0.1.
 
-![Routed layout of the 1.6 GHz grade (release 3.0.1): cells coloured by unit, SRAMs in black, spare cells as black rings; the broadcast leaves stand in small fences at the band edge between each pair of SRAMs](runs/17-grade.png)
+![Routed layout of the 1.6 GHz grade (release 3.0.2): cells coloured by unit, SRAMs in black, spare cells as black rings; the broadcast leaves stand in small fences at the band edge between each pair of SRAMs](runs/18-grade.png)
 
 The [specification](doc/specification.rst), [interface specification](doc/interface.rst),
 [floorplan](doc/floorplan.rst), [floorplan of the 128-correlator part](doc/floorplan_128.rst),
@@ -28,13 +28,15 @@ the [integration notes](doc/integration.rst) its use in a chip, and [runs/](runs
 | 2.0 | 1b1a13a | the 1.1 function at 128 correlators on its own layout (`PART=128`) | run 10 |
 | 3.0 | a8d2182 | 2.0's function at 625 ps (`PART=1600`), dropping into 2.0's outline and pins | run 16 (layout of run 14) |
 | 1.0.1, 1.1.1, 2.0.1, 3.0.1 | 13b572a | the four above with the reset crossings mended, laid out again on their release's pins; 1.1.1 is again a metal-only ECO of 1.0.1 | run 17 |
+| 1.0.2, 1.1.2, 2.0.2, 3.0.2 | 5aa8e82 | the four with the power-up of the link mended as well, so that no output is unknown in four states, laid out again on their release's pins; 1.1.2 is again a metal-only ECO of 1.0.2 | run 18 |
 
-Releases are named by commit, with no tag. The x.y.1 layouts and sign-off runs are those of
-d2173fd; up to 13b572a only the writer and the check of the timing models and the run
-records changed. Releases x.y.1 read the same INFO as x.y, and
-1.0.1 and 2.0.1 take every pin from their release's layout (`layout/pins_112.csv`,
+Releases are named by commit, with no tag. The x.y.2 layouts and sign-off runs are those of
+3b443a1; up to 5aa8e82 only the Liberty fault twin, the ECO's planted fault, the pending rows,
+documents and run records changed.
+Releases x.y.1 and x.y.2 read the same INFO as x.y, and
+1.0.x and 2.0.x take every pin from their release's layout (`layout/pins_112.csv`,
 `layout/pins_128.csv`). Revision 1.1 lives in `eco/` (RTL and bench
-patches and the ECO stage), and `rtl/`, `tb/` and the constraints are those of 1.0.1
+patches and the ECO stage), and `rtl/`, `tb/` and the constraints are those of 1.0.2
 (1.0's at 1c8eb75).
 The 128-correlator part adds `part128/` (its correlator count as the RTL's default),
 `layout/config_128.mk` and `signoff/acq_engine_128.toml`, and builds in `build/acq_engine_128`.
@@ -46,47 +48,51 @@ INFO[7:0] reads 112 or 128. The 1.6 GHz grade adds `part1600/` (an empty RTL pat
 ## Status
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS
-counts as signed off. Releases 1.0 to 3.0 have it (runs 08 to 16), and so have their
-mended releases 1.0.1 to 3.0.1, from `--record` and `--release` runs on the working build
-(run 17). Figures are its
-own unless a command is named (with `PART=128` for 2.0.1 and `PART=1600` for 3.0.1); earlier releases' figures are
+counts as signed off. Releases 1.0 to 3.0 have it (runs 08 to 16), and so have
+1.0.1 to 3.0.1 (run 17). Of the x.y.2 releases, 1.1.2, 2.0.2 and 3.0.2 have it from
+`--record` runs on the working build (run 18); 1.0.2 has not (see Open). Figures are its
+own unless a command is named (with `PART=128` for 2.0.2 and `PART=1600` for 3.0.2); earlier releases' figures are
 in their runs.
 
-| Target | Limit | 1.0.1 (run 17) | 1.1.1 (run 17) | 2.0.1 (run 17) | 3.0.1 (run 17) |
+| Target | Limit | 1.0.2 (run 18) | 1.1.2 (run 18) | 2.0.2 (run 18) | 3.0.2 (run 18) |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV | 680 ps (625 ps for 3.0.1), slack >= 0 | +22.5 ps func, +4.19 ns shift | +22.5 ps func, +4.19 ns shift | +15.5 ps func, +4.15 ns shift | +21.5 ps func at 625 ps, +4.16 ns shift |
-| hold at SS, TT and FF | slack >= 0 | +7.9 ps (FF) | +7.9 ps (FF) | +7.9 ps (FF) | +8.1 ps (FF) |
-| register port clock | 5 ns, asynchronous | met, crossings bounded to 680 ps | met, as 1.0.1 | met, crossings bounded to 680 ps | met, crossings bounded to 625 ps |
-| port registers from the mean clock arrival (`make clock-6_final`) | within 30 ps | within 7.7 ps `clk`, 6.6 ps `reg_clk` | as 1.0.1 | within 10.1 ps `clk`, 5.0 ps `reg_clk` | within 15.3 ps `clk`, 4.1 ps `reg_clk` |
-| cells | about 85,000 | 83,796 synthesized, 93,455 placed with spares and taps | none added, removed, resized or moved (ECO log) | 91,589 synthesized, 103,636 placed with spares and taps (ceiling 185,000) | 93,170 synthesized, 106,821 placed with spares and taps |
+| setup at SS, 5% OCV | 680 ps (625 ps for 3.0.2), slack >= 0 | +15.0 ps func, +4.18 ns shift | +15.0 ps func, +4.18 ns shift | +13.3 ps func, +4.18 ns shift | +17.0 ps func at 625 ps, +4.08 ns shift |
+| hold at SS, TT and FF | slack >= 0 | +9.0 ps (FF) | +9.0 ps (FF) | +8.7 ps (FF) | +8.3 ps (FF) |
+| register port clock | 5 ns, asynchronous | met, crossings bounded to 680 ps, reset pins to their budget plus 680 ps | met, as 1.0.2 | met, as 1.0.2 | met, crossings bounded to 625 ps, reset pins to their budget plus 625 ps |
+| port registers from the mean clock arrival (`make clock-6_final`) | within 30 ps | within 9.4 ps `clk`, 3.7 ps `reg_clk` | as 1.0.2 | within 13.4 ps `clk`, 2.7 ps `reg_clk` | within 9.3 ps `clk`, 5.7 ps `reg_clk` |
+| cells | about 85,000 | 83,570 synthesized, 94,260 in the routed netlist with spares | none added, removed, resized or moved (ECO log) | 91,786 synthesized (ceiling 185,000) | 93,321 synthesized |
 | outline, use of the L (`make check-floorplan`) | 1.0: 315.9 x 210.6 um less a 126.36 x 94.77 um notch; 2.0: 74,350 to 75,550 um2, derived at 62% | 1.0's outline and pins, 62.3% placed | unchanged, 63.9% routed | 2.0's outline and pins, 61.9% placed | 2.0's outline and pins, 62.2% placed |
-| SLVT share (`make slvt`) | <= 28% | 12.7% | 12.7% | 12.9% | 16.4% |
-| static IR drop, 50 um bumps | <= 3% per rail | 2.44% VDD, 2.08% VSS at 67.2 mW | 2.44% VDD, 2.08% VSS at 67.2 mW | 2.50% VDD, 2.34% VSS at 72.7 mW | 2.71% VDD, 2.54% VSS at 80.3 mW |
-| stall and broadcast reach (`make reach`) | every correlator within 5 advances | 112 of 112 correlators, +81.6 ps | 112 of 112 correlators, +81.6 ps | 128 of 128 correlators, +87.5 ps | 128 of 128 correlators, +99.2 ps |
-| pass overhead | < 34,000 cycles | 29,070 to 29,077 | 29,070 to 29,077 | 33,166 to 33,172 | 33,169 to 33,176 |
-| one cycle per missing beat | exactly | met, planted fault caught | met in the bench (its planted fault is run on 1.0.1) | met, planted fault caught | met, planted fault caught |
-| interrupt on abort and dropped start, INFO revision | revision 1.1 | not in 1.0.1 | met, both planted faults caught | met, fault caught | met, fault caught |
-| reset crossings (`reset_crossings` run, four-state reset check) | every reset length and order | met | met | met | met |
-| bit-exact results with TVALID gaps | match the model | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists |
+| SLVT share (`make slvt`) | <= 28% | 6.1% | 6.1% | 9.3% | 17.9% |
+| static IR drop, 50 um bumps | <= 3% per rail | 2.44% VDD, 2.06% VSS at 65.9 mW | 2.44% VDD, 2.06% VSS at 65.9 mW | 2.55% VDD, 2.40% VSS at 73.6 mW | 2.68% VDD, 2.52% VSS at 80.6 mW |
+| stall and broadcast reach (`make reach`) | every correlator within 5 advances | 112 of 112 correlators, +84.5 ps | 112 of 112 correlators, +84.5 ps | 128 of 128 correlators, +90.7 ps | 128 of 128 correlators, +88.4 ps |
+| pass overhead | < 34,000 cycles | 29,069 to 29,075 (bench), 29,076 (sign-off) | as 1.0.2 in the bench | 33,165 to 33,171 (bench), 33,172 (sign-off) | 33,165 to 33,171 (bench), 33,169 (sign-off) |
+| one cycle per missing beat | exactly | met, planted fault caught | met in the bench (its planted fault is run on 1.0.2) | met, planted fault caught | met, planted fault caught |
+| interrupt on abort and dropped start, INFO revision | revision 1.1 | not in 1.0.2 | met, both planted faults caught | met, fault caught | met, fault caught |
+| reset crossings and power-up (`reset_crossings` run, four-state reset check) | every reset length and order, outputs known | met | met | met | met |
+| bit-exact results with TVALID gaps | match the model | 12 of 12 bench runs; gate level 22 of 24 (see Open) | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants | 26 of 30, 14 of 20 | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued |
-| scan (`make scan-shift`) | 8 balanced chains | 4 x 1,912 and 4 x 1,913 flops | as 1.0.1 | 4 x 2,079 and 4 x 2,080 flops | 4 x 2,079 and 4 x 2,080 flops |
+| scan (`make scan-shift`) | 8 balanced chains | 4 x 1,912 and 4 x 1,913 flops | as 1.0.2 | 8 x 2,080 flops | 8 x 2,080 flops |
 | routed netlist against RTL (`make equiv`) | equivalent | proved | proved against the patched RTL | proved | proved |
-| spare cells | well under 1% | 230 in 23 clusters | 7 of them used | 250 in 25 clusters, port flop on `reg_clk` | 250 in 25 clusters, port flop on `reg_clk` |
+| spare cells | well under 1% | 230 in 23 clusters | 6 of them used | 250 in 25 clusters, port flop on `reg_clk` | 250 in 25 clusters, port flop on `reg_clk` |
 | DRC, LVS, routing | clean | pass, 0 router DRC, 0 overflow | pass, 0 router DRC after the ECO route | pass, 0 router DRC, 0 overflow | pass, 0 router DRC, 0 overflow |
-| hand-off views (`make view-checks`) | read back at the top | pass, 6 model arcs pessimistic over 2 ps, up to 29.1 ps | pass, 4 pessimistic, up to 29.1 ps | pass, 4 pessimistic, up to 30.6 ps | pass, none pessimistic; drop-in on 2.0.1's abstract |
+| hand-off views (`make view-checks`) | read back at the top | pass, 4 model arcs pessimistic over 2 ps, up to 26.8 ps | pass, 4 pessimistic, up to 26.8 ps | pass, 8 pessimistic, up to 31.0 ps | pass, none pessimistic; drop-in on 2.0.2's abstract |
 
 Closed:
-- every target in the table for 1.0 to 3.0 (runs 08 to 16), and for 1.0.1 to 3.0.1 (run 17):
-  a `--record` and a `--release` run of each passed on the working build
+- every target in the table for 1.0 to 3.0 (runs 08 to 16) and for 1.0.1 to 3.0.1 (run 17),
+  a `--record` and a `--release` run of each; for 1.1.2, 2.0.2 and 3.0.2 a `--record` run
+  (run 18)
 - the reset crossings between the register port and the core: a core reset of any length
   from four cycles is seen by the port, a dropped start never runs, both resets in either
-  order start nothing, and a port reset counts no dropped start twice; the `reset_crossings`
-  bench run and the four-state check fail on the RTL before the mend and pass after it, in
-  every configuration (run 17)
-- the hand-off views of 1.0.1 to 3.0.1, written and read back; their timing models keep the
-  core clock's tree delay in the setup of `reg_rst_n` to `clk`, which the constraints bound
-  ignoring clock latency, and the view check compares those arcs (run 17)
+  order start nothing, and a port reset counts no dropped start twice (run 17); at power-up
+  in either order, and with either clock slow, every output and STATUS bit is known in four
+  states, a START runs with `s_axis_tready` and `reg_irq` known, and a port reset alone
+  leaves BUSY and CORE_READY as they were; the four-state check's new engines fail on the
+  netlists before the mend and pass on the RTL and every routed netlist (run 18)
+- the hand-off views of 1.0.2 to 3.0.2, written and read back; their timing models keep the
+  capture clock's tree delay in the setup of both reset pins into the other domain, which
+  the constraints bound ignoring clock latency, and the view check compares those arcs
+  (run 18)
 - the revision 1.1 rules, in the bench and on the ECO netlist
 - the 128-correlator part: plan and its review, layout, own checks, views
 - the 1.6 GHz grade: plan and its review (rows G1 to G9), layout on 2.0's outline and pins
@@ -98,26 +104,33 @@ Closed:
   passed on that build (run 16); an earlier `make signoff` of c419a73 passed too (run 15)
 
 Open:
-- No `make signoff` of a fresh clone has run for releases 1.0.1 to 3.0.1; their sign-off
-  runs used the working build, whose four DEFs a clean clone in CI built byte for byte.
+- 1.0.2 has no SIGNOFF PASS. Its `--record` run passed 28 checks and failed gatesim on 2 of
+  24 items: the `reset_crossings` run from two of its eight random starts, through a race in
+  the locked two-state bench's power-up watch, which counts the second `clk` edge, where the
+  specification leaves `s_axis_tready` open (run 18). The two items stand in `tb/pending`;
+  1.0.2 was not run again with them, and has no `--release` run.
+- No `--release` run of an x.y.2 release finished: those of 2.0.2 and 3.0.2 were stopped after
+  83 minutes, with every check that had ended passing, to give revision 1.1.2's sign-off the
+  machine (run 18). No `make signoff` of a fresh clone has run for 1.0.2 to 3.0.2; their
+  sign-off runs used the working build.
 - Memory: three sign-off runs at four jobs peaked at 43.4 GB of the machine's 47 GB, and
   four runs beside CI were killed by the out-of-memory handler (run 17); three chains of
   `make signoff` peaked at 45.3 GB (run 16). Lower `CHAIN_JOBS` or `CHAINS` for margin, at
   the cost of time.
 - Power and IR drop rest on typical-only SRAM views, and the GDS has no SRAM layout.
 - DRC samples 141 of the die's 704 windows (157 of 782 for 2.0 and 3.0).
-- Model arcs pessimistic by over 2 ps (none optimistic): six in 1.0.1, four in 1.1.1 and
-  2.0.1, up to 30.6 ps (`s_axis_tvalid` setup), none in 3.0.1 (run 17).
+- Model arcs pessimistic by over 2 ps (none optimistic): four in 1.0.2 and 1.1.2, up to
+  26.8 ps, eight in 2.0.2, up to 31.0 ps (`s_axis_tvalid`, `reg_req` and `reg_we` setup),
+  none in 3.0.2 (run 18).
 - The broadcast leaves sit at the front end, not beside their groups as the specification's
   pipeline table places them (in the fence in 1.x, against it in 2.x); reach is met. The
   grade places them beside their groups.
 - The functional timing of `scan_in` into the SI pins is pessimistic. It kept hold repair
   from chains that started at a `reg_clk` flop, so every configuration's chains now start on
   a core-clock flop.
-- The SLVT share rose in 1.0.1 and 2.0.1 (12.7% and 12.9%, from 7.0% and 6.9%; limit
-  28%). Trial layouts tie it to the placement of the mended netlist, which leaves twice as
-  many failing paths after CTS (the worst far from the changed logic) for repair to mend by VT
-  swaps, not to the fixed pins, scan ends or the new bound (run 17). It was not lowered.
+- The two-state bench (locked) judges only the last of its back-to-back STATUS reads after a
+  port reset in `port_reset_again`, so it passed a first read of 0 there; the four-state
+  check's `port_alone` engine covers the first reads (run 18).
 - Three mutant survivors are argued unobservable, not killed.
 - In 1.x the register port's spare flop is on `clk`, so there is no spare `reg_clk`
   register (2.x has one).
@@ -155,6 +168,6 @@ part and its 1.6 GHz grade the bench, synthesis, layout to GDS, flow report, equ
 floorplan and scan check and early sign-off. Release 1.0's views, the two parts' other own
 checks and views, and the whole sign-off are left to `make views RELEASE=1.0`,
 `make PART=128 part-checks views view-checks`, the same with `PART=1600`, and `make signoff`.
-On a clean clone of b3f4da4 with an empty HOME it passed 30 of 30 steps in 768 s, beside
-two sign-off runs (run 17).
+On a clean clone of 5aa8e82 with an empty HOME it passed 30 of 30 steps in 693 s, beside
+revision 1.1.2's sign-off, and built the four DEFs byte for byte as the working build (run 18).
 It ends with a line `N passed, N failed`.
