@@ -400,7 +400,9 @@ A clean clone of 5aa8e82 with an empty HOME ran ``.ci/run`` from 09:07 to
 09:19 UTC beside the revision's sign-off: ``30 passed, 0 failed``, 693 s.
 It built the four DEFs byte for byte as the working build (md5 eda04722 for
 1.0.2, 1d70d47b for 1.1.2, 1f030447 for 2.0.2, 9c254375 for 3.0.2).
-Memory, sampled every 10 s, left at least 5 GB available.
+Memory, sampled every 10 s, left at least 5 GB available. A clean clone
+of 560155f (this record and the README) then passed alone, ``30 passed, 0
+failed`` in 628 s, with the same four DEFs.
 
 Not checked
 ===========

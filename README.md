@@ -168,6 +168,6 @@ part and its 1.6 GHz grade the bench, synthesis, layout to GDS, flow report, equ
 floorplan and scan check and early sign-off. Release 1.0's views, the two parts' other own
 checks and views, and the whole sign-off are left to `make views RELEASE=1.0`,
 `make PART=128 part-checks views view-checks`, the same with `PART=1600`, and `make signoff`.
-On a clean clone of 5aa8e82 with an empty HOME it passed 30 of 30 steps in 693 s, beside
-revision 1.1.2's sign-off, and built the four DEFs byte for byte as the working build (run 18).
+On a clean clone of 560155f with an empty HOME it passed 30 of 30 steps in 628 s alone, and
+built the four DEFs byte for byte as the working build (run 18).
 It ends with a line `N passed, N failed`.
