@@ -1969,12 +1969,15 @@ module acq_engine_tb;
 
   // Power-up with rst_n released first, after `core_edges` clk edges, and
   // reg_rst_n after five reg_clk cycles. s_axis_tready is judged from the
-  // third clk edge on, once the core's reset has acted from any start.
+  // third clk edge on, once the core's reset has acted from any start. The
+  // watch is set on the falling edge after the second, because set on the
+  // second rising edge it races the counter at that edge.
   task automatic power_up_core_first(int core_edges);
     powered_up_core_first = 1'b1;
     fork
       begin
         repeat (2) @(posedge clk);
+        @(negedge clk);
         power_up_watch = 1'b1;
       end
       begin
