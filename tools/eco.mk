@@ -104,4 +104,4 @@ ECO_SIGNOFF_CONFIG := signoff/acq_engine_eco.toml
 
 .PHONY: signoff-eco
 signoff-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/acq_engine-eco
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/acq_engine-eco
