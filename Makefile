@@ -123,7 +123,10 @@ early: $(LAYOUT_RESULTS)/3_place.def
 # at 35.8 GB (run 10); four chains at three jobs peaked at 44.5 GB once and
 # were killed by the out-of-memory handler the next time (run 16). So three
 # chains run at four jobs; lower CHAIN_JOBS on a smaller machine.
+# SIGNOFF_FLAGS passes options to every sign-off run, such as --record to
+# write each configuration's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 CHAIN_JOBS ?= 4
 CHAINS ?= 3
 .PHONY: signoff part-checks signoff-base signoff-revision signoff-derivative signoff-grade
@@ -139,7 +142,7 @@ part-checks:
 	$(MAKE) reset-x-netlist RESET_NETLIST=$(CHECKS_DIR)/netlist/layout_6_final.v
 
 signoff-base:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 signoff-revision:
 	$(MAKE) -j1 eco-synth
