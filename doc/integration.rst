@@ -766,5 +766,6 @@ two-flop synchronizer in the other clock's domain, with the bounds and
 timing arcs given under `Resets`_. CORE_READY reads 1 again within the
 bound of the interface specification (section Register map), counted from
 the release of ``rst_n``, or of ``reg_rst_n`` where both resets are used and
-it is released later. The views of all four were written and read back in
-run 18, where their figures are.
+it is released later. All four were signed off by one ``make signoff`` of a
+clean checkout of d1b610e (run 19), and their hand-off views were written
+from that build and read back on it; run 19 gives their figures.

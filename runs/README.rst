@@ -230,4 +230,14 @@ and SRAM area. Each run has its own record beside this table.
      - 0
      - 0
      - 38,272 (3.0.2)
-     - SIGNOFF PASS for 1.1.2 (30 checks), 2.0.2 and 3.0.2 (29 checks each), ``--record``; 1.0.2 passed 28 and failed gatesim on 2 items through a race in the locked bench, now in ``tb/pending``; no ``--release`` run finished; views of all four pass, ``rst_n``'s arcs compared; CI 30 of 30
+     - SIGNOFF PASS for 1.1.2 (30 checks), 2.0.2 and 3.0.2 (29 checks each), ``--record``; 1.0.2 passed 28 and failed gatesim on 2 items through a race in the locked bench, listed in ``tb/pending`` until run 19; no ``--release`` run finished; views of all four pass, ``rst_n``'s arcs compared; CI 30 of 30
+   * - `19 <19-release-signoff.rst>`_
+     - d1b610e
+     - the bench's power-up watch mended (locked copy); one ``make signoff`` of a clean checkout of the four x.y.2 releases
+     - +13.3 (2.0.2)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 38,272 (3.0.2)
+     - SIGNOFF PASS for all four (28 checks, 29 for 1.1.2; lock compared apart), ``SIGNOFF_FLAGS=--record``, 175 min, DEFs and record rows byte for byte those of run 18; views of all four written from that build and passed; CI 30 of 30

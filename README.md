@@ -28,10 +28,11 @@ the [integration notes](doc/integration.rst) its use in a chip, and [runs/](runs
 | 2.0 | 1b1a13a | the 1.1 function at 128 correlators on its own layout (`PART=128`) | run 10 |
 | 3.0 | a8d2182 | 2.0's function at 625 ps (`PART=1600`), dropping into 2.0's outline and pins | run 16 (layout of run 14) |
 | 1.0.1, 1.1.1, 2.0.1, 3.0.1 | 13b572a | the four above with the reset crossings mended, laid out again on their release's pins; 1.1.1 is again a metal-only ECO of 1.0.1 | run 17 |
-| 1.0.2, 1.1.2, 2.0.2, 3.0.2 | 5aa8e82 | the four with the power-up of the link mended as well, so that no output is unknown in four states, laid out again on their release's pins; 1.1.2 is again a metal-only ECO of 1.0.2 | run 18 |
+| 1.0.2, 1.1.2, 2.0.2, 3.0.2 | d1b610e | the four with the power-up of the link mended as well, so that no output is unknown in four states, laid out again on their release's pins; 1.1.2 is again a metal-only ECO of 1.0.2 | run 19 (layouts of run 18) |
 
-Releases are named by commit, with no tag. The x.y.2 layouts and sign-off runs are those of
-3b443a1; up to 5aa8e82 only the Liberty fault twin, the ECO's planted fault, the pending rows,
+Releases are named by commit, with no tag. The x.y.2 layouts are those of 3b443a1, which
+`make signoff` of d1b610e rebuilt byte for byte; after 3b443a1 only the Liberty fault twin,
+the ECO's planted fault, the bench's power-up watch, `make signoff`'s `SIGNOFF_FLAGS`,
 documents and run records changed.
 Releases x.y.1 and x.y.2 read the same INFO as x.y, and
 1.0.x and 2.0.x take every pin from their release's layout (`layout/pins_112.csv`,
@@ -48,13 +49,14 @@ INFO[7:0] reads 112 or 128. The 1.6 GHz grade adds `part1600/` (an empty RTL pat
 ## Status
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS
-counts as signed off. Releases 1.0 to 3.0 have it (runs 08 to 16), and so have
-1.0.1 to 3.0.1 (run 17). Of the x.y.2 releases, 1.1.2, 2.0.2 and 3.0.2 have it from
-`--record` runs on the working build (run 18); 1.0.2 has not (see Open). Figures are its
-own unless a command is named (with `PART=128` for 2.0.2 and `PART=1600` for 3.0.2); earlier releases' figures are
-in their runs.
+counts as signed off. Releases 1.0 to 3.0 have it (runs 08 to 16), 1.0.1 to 3.0.1
+(run 17), and 1.0.2 to 3.0.2 from one `make signoff` of a clean checkout of d1b610e, which
+wrote their record rows (run 19). Figures are the sign-off command's unless a command is
+named (with `PART=128` for 2.0.2 and `PART=1600` for 3.0.2); those of named commands come
+from run 18 on the same layouts, and reach, scan and the reset check passed again in run 19.
+Earlier releases' figures are in their runs.
 
-| Target | Limit | 1.0.2 (run 18) | 1.1.2 (run 18) | 2.0.2 (run 18) | 3.0.2 (run 18) |
+| Target | Limit | 1.0.2 | 1.1.2 | 2.0.2 | 3.0.2 |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV | 680 ps (625 ps for 3.0.2), slack >= 0 | +15.0 ps func, +4.18 ns shift | +15.0 ps func, +4.18 ns shift | +13.3 ps func, +4.18 ns shift | +17.0 ps func at 625 ps, +4.08 ns shift |
 | hold at SS, TT and FF | slack >= 0 | +9.0 ps (FF) | +9.0 ps (FF) | +8.7 ps (FF) | +8.3 ps (FF) |
@@ -69,7 +71,7 @@ in their runs.
 | one cycle per missing beat | exactly | met, planted fault caught | met in the bench (its planted fault is run on 1.0.2) | met, planted fault caught | met, planted fault caught |
 | interrupt on abort and dropped start, INFO revision | revision 1.1 | not in 1.0.2 | met, both planted faults caught | met, fault caught | met, fault caught |
 | reset crossings and power-up (`reset_crossings` run, four-state reset check) | every reset length and order, outputs known | met | met | met | met |
-| bit-exact results with TVALID gaps | match the model | 12 of 12 bench runs; gate level 22 of 24 (see Open) | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists |
+| bit-exact results with TVALID gaps | match the model | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists | 12 of 12 bench runs, both netlists |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants | 26 of 30, 14 of 20 | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued | 93.3% and 95.0%, the same 3 survivors argued |
 | scan (`make scan-shift`) | 8 balanced chains | 4 x 1,912 and 4 x 1,913 flops | as 1.0.2 | 8 x 2,080 flops | 8 x 2,080 flops |
@@ -80,8 +82,10 @@ in their runs.
 
 Closed:
 - every target in the table for 1.0 to 3.0 (runs 08 to 16) and for 1.0.1 to 3.0.1 (run 17),
-  a `--record` and a `--release` run of each; for 1.1.2, 2.0.2 and 3.0.2 a `--record` run
-  (run 18)
+  a `--record` and a `--release` run of each; for 1.0.2 to 3.0.2 one `make signoff` of a
+  fresh clone of d1b610e with `SIGNOFF_FLAGS=--record`: SIGNOFF PASS for all four, the four
+  DEFs byte for byte those of run 18, the record rows rewritten unchanged; its lock check
+  had no locked copy beside the clone (N/A) and passed when run apart on it (run 19)
 - the reset crossings between the register port and the core: a core reset of any length
   from four cycles is seen by the port, a dropped start never runs, both resets in either
   order start nothing, and a port reset counts no dropped start twice (run 17); at power-up
@@ -89,10 +93,10 @@ Closed:
   states, a START runs with `s_axis_tready` and `reg_irq` known, and a port reset alone
   leaves BUSY and CORE_READY as they were; the four-state check's new engines fail on the
   netlists before the mend and pass on the RTL and every routed netlist (run 18)
-- the hand-off views of 1.0.2 to 3.0.2, written and read back; their timing models keep the
-  capture clock's tree delay in the setup of both reset pins into the other domain, which
-  the constraints bound ignoring clock latency, and the view check compares those arcs
-  (run 18)
+- the hand-off views of 1.0.2 to 3.0.2, written from the build of that `make signoff` and
+  read back on it (run 19); their timing models keep the capture clock's tree delay in the
+  setup of both reset pins into the other domain, which the constraints bound ignoring clock
+  latency, and the view check compares those arcs
 - the revision 1.1 rules, in the bench and on the ECO netlist
 - the 128-correlator part: plan and its review, layout, own checks, views
 - the 1.6 GHz grade: plan and its review (rows G1 to G9), layout on 2.0's outline and pins
@@ -104,19 +108,12 @@ Closed:
   passed on that build (run 16); an earlier `make signoff` of c419a73 passed too (run 15)
 
 Open:
-- 1.0.2 has no SIGNOFF PASS. Its `--record` run passed 28 checks and failed gatesim on 2 of
-  24 items: the `reset_crossings` run from two of its eight random starts, through a race in
-  the locked two-state bench's power-up watch, which counts the second `clk` edge, where the
-  specification leaves `s_axis_tready` open (run 18). The two items stand in `tb/pending`;
-  1.0.2 was not run again with them, and has no `--release` run.
-- No `--release` run of an x.y.2 release finished: those of 2.0.2 and 3.0.2 were stopped after
-  83 minutes, with every check that had ended passing, to give revision 1.1.2's sign-off the
-  machine (run 18). No `make signoff` of a fresh clone has run for 1.0.2 to 3.0.2; their
-  sign-off runs used the working build.
+- No `--release` run of an x.y.2 release has finished: those of 2.0.2 and 3.0.2 were stopped
+  after 83 minutes, with every check that had ended passing (run 18), and none ran since.
 - Memory: three sign-off runs at four jobs peaked at 43.4 GB of the machine's 47 GB, and
   four runs beside CI were killed by the out-of-memory handler (run 17); three chains of
-  `make signoff` peaked at 45.3 GB (run 16). Lower `CHAIN_JOBS` or `CHAINS` for margin, at
-  the cost of time.
+  `make signoff` peaked at 45.3 GB (run 16), and at 44.0 GB with the views' checks beside
+  them (run 19). Lower `CHAIN_JOBS` or `CHAINS` for margin, at the cost of time.
 - Power and IR drop rest on typical-only SRAM views, and the GDS has no SRAM layout.
 - DRC samples 141 of the die's 704 windows (157 of 782 for 2.0 and 3.0).
 - Model arcs pessimistic by over 2 ps (none optimistic): four in 1.0.2 and 1.1.2, up to
@@ -150,8 +147,10 @@ their versions and the step each runs. Results go to `build/`, which is not comm
     make signoff          # all four configurations from a clean checkout, own checks and whole sign-off
 
 `make signoff` runs four chains, at most three at a time (`CHAINS`), each sign-off run at
-four jobs (`CHAIN_JOBS`). On a fresh clone of a8d2182 it took 267 min on 15 cores, and memory
-peaked at 45.3 GB of 47 GB (run 16); lower `CHAIN_JOBS` or `CHAINS` on a smaller machine.
+four jobs (`CHAIN_JOBS`); `SIGNOFF_FLAGS=--record` writes each configuration's record rows.
+On a fresh clone of d1b610e it took 175 min on 15 cores, and memory peaked at 44.0 GB of
+47 GB with the views written and checked beside it (run 19); lower `CHAIN_JOBS` or `CHAINS`
+on a smaller machine.
 
 `PART=128` on any of these (except `eco`) works on the 128-correlator part of release 2.0,
 in `build/acq_engine_128`, and `PART=1600` on its 1.6 GHz grade (release 3.0), in
@@ -168,6 +167,6 @@ part and its 1.6 GHz grade the bench, synthesis, layout to GDS, flow report, equ
 floorplan and scan check and early sign-off. Release 1.0's views, the two parts' other own
 checks and views, and the whole sign-off are left to `make views RELEASE=1.0`,
 `make PART=128 part-checks views view-checks`, the same with `PART=1600`, and `make signoff`.
-On a clean clone of 560155f with an empty HOME it passed 30 of 30 steps in 628 s alone, and
-built the four DEFs byte for byte as the working build (run 18).
+On a clean clone of d1b610e with an empty HOME it passed 30 of 30 steps in 802 s, beside
+1.0.2's sign-off, and built the four DEFs byte for byte as the releases' (run 19).
 It ends with a line `N passed, N failed`.
