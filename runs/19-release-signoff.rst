@@ -104,6 +104,8 @@ A clean clone of d1b610e with an empty HOME ran ``.ci/run`` from 17:18 to
 17:32 UTC, beside 1.0.2's sign-off: ``30 passed, 0 failed``, 802 s. It
 built the four DEFs byte for byte (eda04722, 1d70d47b, 1f030447,
 9c254375).
+A clean clone of 681c84d (this record, the README and the integration
+notes) then passed alone, ``30 passed, 0 failed`` in 817 s.
 
 Not checked
 ===========
